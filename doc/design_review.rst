@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, for failures in normal operation, at limits, on errors and on mode
+changes, and against the budgets. A second reading of the plan added cases
+S1 to S3. Each row gives the failing case, its severity, the fix that the
+specification took (or the reason for none), and the test or run that covers
+it. A test named here is in the repository; where a row says "open", the
+test does not pass yet or does not exist yet, and the reason is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's models of three macros OR a write into the old word, and
+       ``fakeram7_64x256`` has none. A third frame written over the first
+       one's bank reads back the OR of both frames, and so does the match
+       RAM from the second frame on.
+     - high
+     - Plain-write models of all four macros in ``tb/ram/``, used by every
+       simulation and named in the sign-off configuration.
+     - Bench run ``test=frames`` (three or more frames of different content,
+       every transform compared with the model).
+   * - R2
+     - In raw Q12.4 units the translation takes the shared exponent and a
+       1 degree yaw truncates the perspective terms to zero.
+     - high
+     - Centred coordinates with the homogeneous coordinate :math:`2^{14}`
+       in the generator, scorer and refit.
+     - ``tests/test_generator_model.py`` and ``tests/test_refit_model.py``
+       (accuracy at the frame corners for shifts, rotations and a 1 degree
+       yaw).
+   * - R3
+     - Four collinear samples pass a denominator test and give H = 0, which
+       marks every match as an inlier.
+     - high
+     - Degenerate when any triple of either quad is collinear; W' = 0 is
+       never an inlier; degenerate hypotheses rank last; a pivot below
+       :math:`2^{-24}` of the largest diagonal counts as zero.
+     - Generator and scorer unit tests, the refit unit test with a singular
+       system, and bench run ``test=degenerate``.
+   * - R4
+     - An APB reset held across an end beat leaves a snapshot handshake
+       unanswered, and the seed is loaded before the snapshot arrives.
+     - medium
+     - Registers live in the core domain; the snapshot at the end beat is
+       local; every setting of frame N comes from that snapshot.
+     - Bench runs ``test=resets`` and ``test=apb``.
+   * - R5
+     - Gating a lane as soon as its query becomes invalid freezes the last
+       references in the popcount stages.
+     - medium
+     - A valid bit travels with the reference and each stage's gate follows
+       it.
+     - Lane-array unit test with 200 and 128 features.
+   * - R6
+     - Marking streams inliers faster than the refit can take them, with no
+       storage left.
+     - medium
+     - Marking writes a 256-bit inlier mask; the refit re-reads the match RAM
+       in its own phase.
+     - Bench run ``test=worst`` (every match an inlier) and the refit unit
+       test.
+   * - R7
+     - A 43 um lane channel holds 57 to 65% of cells beside two 525-pin macro
+       edges.
+     - medium
+     - The floorplan script sizes the channel from the synthesized lane-array
+       area for about 55% local density.
+     - Floorplan check in CI (``scripts/check_floorplan.py``) and the first
+       placement record in ``runs/``.
+   * - R8
+     - A handshake output from a synchronously reset flop stays high on the
+       first edge after the reset pin falls.
+     - medium
+     - Every handshake output is gated by its domain's synchronized reset,
+       which asserts asynchronously.
+     - Bench run ``test=resets``.
+   * - R9
+     - An empty frame or a zero seed makes every hypothesis degenerate, and
+       hypothesis 0 would be sent as a fallback.
+     - medium
+     - Nonzero seed reset value, a zero seed replaced by a constant, and a
+       degenerate winner sends the identity with "no estimate".
+     - Bench runs ``test=counts`` and ``test=degenerate``.
+   * - R10
+     - A limit of 8,192 matching cycles fails at 6 and 7 lanes, and the
+       accept figure was undefined.
+     - medium
+     - 256 x ceil(256/LANES) reference reads; ``frame_accept_cycles`` counts
+       from the first feature's handshake to the end beat's.
+     - Lane-array unit test (read count), workload run figures.
+   * - R11
+     - A ceiling of 100,000 cells admits 150,000 cells.
+     - medium
+     - None: the ceiling is twice the estimate because synthesis settings
+       move the count by half. LANES is chosen after trial synthesis.
+     - Trial synthesis record in ``runs/``.
+   * - S1
+     - Scorer equations without the :math:`2^{14}` coordinate reject a
+       perfect inlier of a 10-pixel shift.
+     - high
+     - The projection is :math:`X' = h_0 x + h_1 y + 2^{14} h_2` (and so on)
+       and the test is :math:`|2^{14} X' - u W'| \le T |W'|`.
+     - Scorer unit test and bench run ``test=shift``.
+   * - S2
+     - A unit whose clock gate closes in the same edge as the reset reaches
+       the frame controller keeps its state through the reset.
+     - medium
+     - Every gate that feeds reset registers has the synchronized reset in
+       its enable; each unit derives its gate enable from its own state.
+     - Bench run ``test=resets`` (core reset during the refit phase).
+       Zero-delay simulation cannot show the skew itself.
+   * - S3
+     - An APB write in flight when the core reset asserts can hang, or
+       return PSLVERR and still take effect.
+     - medium
+     - The core reset is synchronized into ``apb_clk`` with asynchronous
+       assertion; accesses during it end at once with PSLVERR; the core
+       ignores a request until it has seen it low after its own reset.
+     - Bench run ``test=resets``.

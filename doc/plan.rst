@@ -1,0 +1,352 @@
+=====================================
+Lucerne-GME design specification
+=====================================
+
+Lucerne-GME matches the binary features of one camera frame against those of
+the previous frame and estimates the frame-to-frame homography. It receives up
+to 256 features a frame on its west port, matches them by Hamming distance
+against the previous frame's features, draws 64 four-point homography
+hypotheses from the matches, keeps the best one by successive halving, refits
+it to its inliers by least squares, and sends the result to the warp engine on
+its east port exactly 65,536 core cycles after the frame ends.
+
+The block is one flat ASAP7 macro with six SRAMs, clocked by ``core_clk`` at
+1,188 MHz (842 ps) and by ``apb_clk`` at 100 MHz for its register port. It is
+closed at SS, 0.63 V, 100 C for setup, and at SS and FF for hold.
+
+The ports and registers are specified in the interface specification
+(``interface.rst``). This document covers the data flow, the arithmetic of
+every unit, clocking, resets, the floorplan and the budgets.
+
+Units and sizes
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - estimate (cells)
+   * - banks and control
+     - ``lg_frame_ctrl``, ``lg_west_port``, ``lg_east_port``, ``lg_sram``
+     - 5,000
+   * - Hamming array and match writer
+     - ``lg_lane_array``, ``lg_lane``, ``lg_match_writer``
+     - 14,000 at 8 lanes
+   * - generator
+     - ``lg_generator`` and its submodules
+     - 7,000
+   * - scorer
+     - ``lg_scorer`` and its submodules
+     - 14,000
+   * - refit
+     - ``lg_refit`` and its submodules
+     - 9,000
+   * - APB
+     - ``lg_apb_bridge``, ``lg_regs``
+     - 1,000
+
+The parameter ``LANES`` sets the number of Hamming lanes. The default is 8 and
+the accepted range is 6 to 12. Every other size follows from it.
+
+Memories
+========
+
+Every SRAM stands behind the wrapper ``lg_sram``, which selects the macro by
+depth and width. All macros have one port with a registered read: the word at
+``addr_in`` appears on ``rd_out`` after the clock edge at which ``ce_in`` is
+high. A read in a write cycle returns the old word. ``rd_out`` is undefined
+after an edge at which ``ce_in`` is low, so the design uses it only in the
+cycle after a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - contents
+   * - ``u_desc_bank0``, ``u_desc_bank1``
+     - ``fakeram7_256x256``
+     - 256 x 256
+     - descriptors, word i holds feature i
+   * - ``u_coord_bank0``, ``u_coord_bank1``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - coordinates, ``{x, y}`` of feature i, x in bits 31 to 16
+   * - ``u_match_ram``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - matches in the order written
+   * - ``u_hyp_ram``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - hypotheses, word h holds hypothesis h
+
+The descriptor and coordinate banks are used in pairs (bank 0, bank 1). One
+pair is the current bank, which receives the frame on the west port; the other
+is the previous bank, which holds the frame before. The roles swap at the end
+of matching.
+
+The kit's behavioural models of the fakeram macros OR a written word into the
+old one, and ``fakeram7_64x256`` has no model. The project uses its own
+plain-write models (``tb/ram/``) in every simulation.
+
+Frame flow
+==========
+
+The block holds one frame in process. A frame is received on the west port,
+then processed on a fixed schedule that starts at the end beat's handshake.
+
+.. list-table:: Schedule after the end beat (cycle 0 is the handshake edge)
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - start cycle
+     - slot (cycles)
+     - work in the slot
+   * - matching
+     - Hamming array, match writer
+     - 1
+     - 256 x G + 256
+     - 256 x G reference reads, G = ceil(256 / LANES)
+   * - hypotheses
+     - generator
+     - end of matching
+     - 4,352
+     - 64 hypotheses of 64 cycles
+   * - scoring
+     - scorer
+     - end of hypotheses
+     - 5,120
+     - six halving blocks and the marking pass, at most 5,000
+   * - refit
+     - refit
+     - end of scoring
+     - 12,800
+     - 256 match slots of 32 cycles, then at most 4,000 for elimination
+   * - output
+     - frame controller
+     - end of refit
+     - to cycle 65,536
+     - the transform waits for its fixed time
+
+Each unit receives a one-cycle ``start`` pulse in the first cycle of its slot
+and keeps ``busy`` high until its work is done. The amount of work is fixed
+and does not depend on the data: every unit runs its full iteration count
+even with no features, no matches or no inliers. An assertion fires, and the
+sticky ``OVERRUN`` status flag is set, if a unit is still busy at the end of
+its slot.
+
+At LANES = 8 the four slots end at cycle 30,721, and at LANES = 6 at
+33,537, so every size meets the 65,536-cycle deadline with more than
+30,000 cycles to spare.
+
+The first transform beat is presented in the cycle that begins with edge
+65,536 after the end beat's handshake, whatever the frame held. The warp
+engine loads the transform at a fixed point of vertical blanking, so the
+block never sends it earlier, even though the work ends after about 31,000
+cycles.
+
+Bank roles swap at the end of the matching slot. After a core reset there is
+no previous frame: the previous feature count is zero, so the first frame
+gives no matches and its transform carries the status "no estimate".
+
+Coordinates
+===========
+
+Positions arrive as unsigned Q12.4 numbers (``desc_x``, ``desc_y``), so one
+raw unit is 1/16 pixel and the range is 0 to 4,095.9375 pixels. The
+generator, scorer and refit work on centred coordinates
+
+.. math::
+
+   x = X - C_x, \qquad y = Y - C_y
+
+in raw units, where ``CENTRE_X`` and ``CENTRE_Y`` default to the centre of a
+3840 x 2160 frame (30,720 and 17,280 raw units). A centred coordinate is a
+17-bit signed integer.
+
+A point is written homogeneously as :math:`(x, y, 2^{14})`. A homography
+:math:`H = (h_0 \ldots h_8)` maps a point of the previous frame :math:`(x, y)`
+to one of the current frame :math:`(u, v)` by
+
+.. math::
+
+   X' = h_0 x + h_1 y + 2^{14} h_2, \quad
+   Y' = h_3 x + h_4 y + 2^{14} h_5, \quad
+   W' = h_6 x + h_7 y + 2^{14} h_8
+
+.. math::
+
+   u = 2^{14} X' / W', \qquad v = 2^{14} Y' / W'
+
+The factor :math:`2^{14}` keeps the translation column and the perspective
+row within a few bits of the linear terms, so nine mantissas that share one
+exponent keep their precision. With a homogeneous coordinate of 1 the
+translation would take the shared exponent and truncate the perspective
+terms to zero. The identity is :math:`h_0 = h_4 = h_8`, all others zero,
+and a shift of :math:`t` raw units in x is :math:`h_2 = t \cdot h_8 / 2^{14}`.
+
+The integration notes say how the warp engine applies the transform.
+
+Number formats
+==============
+
+A hypothesis is nine 18-bit signed mantissas :math:`m_k` and a 6-bit unsigned
+exponent :math:`e`, with :math:`h_k = m_k 2^{e}`. Only the ratios of the
+:math:`h_k` matter to a projective map, so the exponent records the scale and
+the scorer ignores it.
+
+Normalization to B-bit mantissas is used throughout. For signed integers
+:math:`v_0 \ldots v_{n-1}`, let :math:`L` be the bit length of the largest
+magnitude (0 when all are zero) and :math:`s = \max(0, L - (B - 1))`. Then
+:math:`m_k = \mathrm{sign}(v_k) \lfloor |v_k| / 2^s \rfloor`, which truncates
+toward zero, and every :math:`|m_k| < 2^{B-1}`.
+
+.. list-table:: Hypothesis word (hypothesis RAM, 256 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 18k+17 to 18k, k = 0 to 8
+     - mantissa :math:`m_k`
+   * - 167 to 162
+     - exponent
+   * - 168
+     - degenerate flag
+   * - 255 to 169
+     - zero
+
+.. list-table:: Match word (match RAM, 64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63 to 48
+     - x of the current-frame feature (query), raw
+   * - 47 to 32
+     - y of the current-frame feature, raw
+   * - 31 to 16
+     - x of the previous-frame feature (best reference), raw
+   * - 15 to 0
+     - y of the previous-frame feature, raw
+
+In the geometry units the previous-frame position is the source
+:math:`(x, y)` and the current-frame position the destination
+:math:`(u, v)`, both centred.
+
+The transform word of 256 bits is specified in the interface specification.
+Its mantissas are 24 bits wide with a signed 8-bit exponent.
+
+Hamming array
+=============
+
+.. include:: units/hamming.rst
+
+Generator
+=========
+
+.. include:: units/generator.rst
+
+Scorer
+======
+
+.. include:: units/scorer.rst
+
+Refit
+=====
+
+.. include:: units/refit.rst
+
+Frame control and ports
+=======================
+
+.. include:: units/control.rst
+
+Clocks and resets
+=================
+
+``core_clk`` (842 ps) and ``apb_clk`` (10 ns) are asynchronous. The only
+crossings are the APB request and acknowledge with their held data, and the
+resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - structure
+   * - APB request
+     - ``apb_clk``
+     - ``core_clk``
+     - 3-flop synchronizer; address, write data and strobes held stable
+   * - APB acknowledge
+     - ``core_clk``
+     - ``apb_clk``
+     - 2-flop synchronizer; read data and error held stable
+   * - ``core_rst_n``
+     - pin
+     - ``core_clk``, ``apb_clk``
+     - reset synchronizer in each domain
+   * - ``apb_rst_n``
+     - pin
+     - ``apb_clk``
+     - reset synchronizer
+
+Each reset synchronizer asserts its output asynchronously when the pin falls
+and releases it on the second rising edge of its clock after the pin rises.
+Inside, the synchronized reset drives synchronous resets, because the kit's
+scan flop has no asynchronous reset. Datapath registers have no reset. With
+``scan_mode`` high the synchronizers are bypassed and the pin drives the reset
+directly.
+
+A core reset alone clears the frame state, the schedule and every control
+register of the units, and restores the register defaults. The west and east
+handshake outputs are low from the moment ``core_rst_n`` falls. An APB access
+during a core reset completes at once with ``PSLVERR`` and has no effect. The
+core reset is synchronized into ``apb_clk`` for that purpose. Its assertion
+there is asynchronous, so even a short pulse is seen, and its release comes
+later than in the core domain.
+
+An APB reset alone clears the bridge and leaves the registers and the frame
+in process unchanged. A write whose request the core had already sampled
+takes effect. ``apb_pready`` is low from the moment ``apb_rst_n`` falls.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind the wrapper
+``lg_clock_gate``, with the test enable driven by ``scan_en``. There are gates
+per lane (query register, reference register, each popcount stage, the
+top-two registers), one or more per unit datapath, and one per register
+group. With no frame in process only the frame controller, the APB bridge,
+the register file and the synchronizers receive a clock.
+
+Every gate that feeds a register with a synchronous reset is forced open
+while the synchronized core reset is asserted. The reset is asserted for at
+least two edges of an ungated clock, so every such register sees an edge with
+its reset active even when the reset arrives at the units at different times.
+Without this term a unit whose gate closes in the same edge as the frame
+controller resets would keep its state.
+
+No gate or isolation cell is placed in a lane's top-two update loop or in the
+reference path from lane to lane.
+
+Scan
+----
+
+Scan replaces every flip-flop but those of the reset synchronizers with
+``SDFHx*`` cells, which have only an inverted output, so chains invert. There
+are 16 chains, stitched by location after global placement, with the
+``apb_clk`` flip-flops on chains of their own. Shift runs at 100 MHz on both
+clock ports with ``scan_en`` and ``scan_mode`` high. ``scan_in`` and
+``scan_out`` are declared in the RTL, and ``scan_out`` is tied low until the
+chains are stitched.
+
+Floorplan and budgets
+=====================
+
+.. include:: units/floorplan.rst
