@@ -19,4 +19,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 
 cd "$root"
 "$out/V${name}_tb" "$@" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q "PASS"
+grep -qx "PASS" "$out/run.log" && ! grep -q "FAIL" "$out/run.log"
