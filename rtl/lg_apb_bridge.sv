@@ -26,6 +26,7 @@ module lg_apb_bridge (
 
   logic        req_q;
   logic        ready_q;
+  logic        pslverr_q;
   logic        ack_sync;
   logic        idle;
 
@@ -37,6 +38,9 @@ module lg_apb_bridge (
 
   // apb side
   assign pready = ready_q & !apb_rst;
+
+  // a core reset that lands while the answer waits wipes the access, so it ends in an error
+  assign pslverr = pslverr_q | core_rst_apb;
   assign idle = !req_q & !ready_q;
 
   lg_sync #(.STAGES(2)) u_ack_sync (
@@ -49,21 +53,21 @@ module lg_apb_bridge (
     if (apb_rst) begin
       req_q <= 1'b0;
       ready_q <= 1'b0;
-      pslverr <= 1'b0;
+      pslverr_q <= 1'b0;
     end else begin
       ready_q <= 1'b0;
-      pslverr <= 1'b0;
+      pslverr_q <= 1'b0;
       if (req_q && core_rst_apb) begin
         req_q <= 1'b0;
         ready_q <= 1'b1;
-        pslverr <= 1'b1;
+        pslverr_q <= 1'b1;
       end else if (req_q && ack_sync) begin
         req_q <= 1'b0;
         ready_q <= 1'b1;
-        pslverr <= error_hold;
+        pslverr_q <= error_hold;
       end else if (idle && psel && core_rst_apb) begin
         ready_q <= 1'b1;
-        pslverr <= 1'b1;
+        pslverr_q <= 1'b1;
       end else if (idle && psel && !ack_sync) begin
         req_q <= 1'b1;
       end

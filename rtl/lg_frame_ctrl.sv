@@ -132,7 +132,8 @@ module lg_frame_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // sampled on the falling edge, so a random start before the first reset edge is not judged
+  always @(negedge clk) begin
     if (!rst) begin
       assert (!busy_late)
         else $error("lg_frame_ctrl: unit busy at the end of its slot");
