@@ -29,14 +29,15 @@ SUM_BITS = (
     58, 58, 74, 74, 74,
 )
 
-# multiplier schedule of one inlier: (a operand, b operand, sum, shift)
+# multiplier schedule of one inlier: (a operand, b operand, sum, shift); two products into
+# one sum are never adjacent, because the hardware reads a sum one cycle before it adds
 MOMENT_PROGRAM = (
     ("x", "x", "xx", 0),
     ("x", "y", "xy", 0),
     ("y", "y", "yy", 0),
     ("u", "u", "q", 0),
-    ("v", "v", "q", 0),
     ("x", "one", "x", 0),
+    ("v", "v", "q", 0),
     ("y", "one", "y", 0),
     ("one", "one", "one", 0),
     ("u", "one", "u", 0),
@@ -54,10 +55,10 @@ MOMENT_PROGRAM = (
     ("x", "q", "qx", 0),
     ("y", "q", "qy", 0),
     ("qlow", "pxx", "qxx", 0),
-    ("qhigh", "pxx", "qxx", 17),
     ("qlow", "pxy", "qxy", 0),
-    ("qhigh", "pxy", "qxy", 17),
     ("qlow", "pyy", "qyy", 0),
+    ("qhigh", "pxx", "qxx", 17),
+    ("qhigh", "pxy", "qxy", 17),
     ("qhigh", "pyy", "qyy", 17),
 )
 

@@ -23,6 +23,7 @@ module lg_refit (
     BUILD,
     ELIM_SEEK,
     ELIM_SEARCH,
+    ELIM_DRAIN,
     ELIM_SWAP,
     ELIM_DIVIDE,
     ELIM_ELEMENT,
@@ -36,6 +37,8 @@ module lg_refit (
     BACK_DIVIDE,
     OUT_SEEK,
     OUT_READ,
+    OUT_ABSOLUTE,
+    OUT_SHIFT,
     OUT_EVALUATE,
     OUT_EXPONENT,
     OUT_FINISH
@@ -71,6 +74,7 @@ module lg_refit (
   localparam logic [2:0] CAPTURE_Q_ADD = 3'd5;
 
   localparam int DIVIDE_STEPS = 39;
+  localparam int DIVIDE_LAST = DIVIDE_STEPS + 1;
   localparam int MANT_BITS = 24;
 
   typedef struct packed {
@@ -97,15 +101,16 @@ module lg_refit (
     logic [4:0] index;
   } entry_t;
 
-  // moment program, one multiplication per cycle of an inlier's slot
+  // moment program, one multiplication per cycle of an inlier's slot. a sum is read one
+  // cycle before its addend arrives, so two products into one sum are never adjacent
   function automatic moment_op_t moment_op(input logic [4:0] op);
     case (op)
       5'd0:  return '{A_X, B_X, 5'd0, 1'b0, 1'b1, CAPTURE_PXX};
       5'd1:  return '{A_X, B_Y, 5'd1, 1'b0, 1'b1, CAPTURE_PXY};
       5'd2:  return '{A_Y, B_Y, 5'd2, 1'b0, 1'b1, CAPTURE_PYY};
       5'd3:  return '{A_U, B_U, 5'd3, 1'b0, 1'b1, CAPTURE_Q};
-      5'd4:  return '{A_V, B_V, 5'd3, 1'b0, 1'b0, CAPTURE_Q_ADD};
-      5'd5:  return '{A_X, B_ONE, 5'd4, 1'b0, 1'b1, CAPTURE_NONE};
+      5'd4:  return '{A_X, B_ONE, 5'd4, 1'b0, 1'b1, CAPTURE_NONE};
+      5'd5:  return '{A_V, B_V, 5'd3, 1'b0, 1'b0, CAPTURE_Q_ADD};
       5'd6:  return '{A_Y, B_ONE, 5'd5, 1'b0, 1'b1, CAPTURE_NONE};
       5'd7:  return '{A_ONE, B_ONE, 5'd6, 1'b0, 1'b1, CAPTURE_NONE};
       5'd8:  return '{A_U, B_ONE, 5'd7, 1'b0, 1'b1, CAPTURE_NONE};
@@ -123,10 +128,10 @@ module lg_refit (
       5'd20: return '{A_X, B_Q, 5'd19, 1'b0, 1'b1, CAPTURE_NONE};
       5'd21: return '{A_Y, B_Q, 5'd20, 1'b0, 1'b1, CAPTURE_NONE};
       5'd22: return '{A_QLOW, B_PXX, 5'd21, 1'b0, 1'b1, CAPTURE_NONE};
-      5'd23: return '{A_QHIGH, B_PXX, 5'd21, 1'b1, 1'b0, CAPTURE_NONE};
-      5'd24: return '{A_QLOW, B_PXY, 5'd22, 1'b0, 1'b1, CAPTURE_NONE};
-      5'd25: return '{A_QHIGH, B_PXY, 5'd22, 1'b1, 1'b0, CAPTURE_NONE};
-      5'd26: return '{A_QLOW, B_PYY, 5'd23, 1'b0, 1'b1, CAPTURE_NONE};
+      5'd23: return '{A_QLOW, B_PXY, 5'd22, 1'b0, 1'b1, CAPTURE_NONE};
+      5'd24: return '{A_QLOW, B_PYY, 5'd23, 1'b0, 1'b1, CAPTURE_NONE};
+      5'd25: return '{A_QHIGH, B_PXX, 5'd21, 1'b1, 1'b0, CAPTURE_NONE};
+      5'd26: return '{A_QHIGH, B_PXY, 5'd22, 1'b1, 1'b0, CAPTURE_NONE};
       default: return '{A_QHIGH, B_PYY, 5'd23, 1'b1, 1'b0, CAPTURE_NONE};
     endcase
   endfunction
@@ -233,15 +238,21 @@ module lg_refit (
     endcase
   endfunction
 
+  // bit length by a tree of found flags and positions, seven levels deep
   function automatic logic [6:0] bit_length(input logic [73:0] value);
-    logic [6:0] length;
-    length = '0;
-    for (int b = 0; b < 74; b++) begin
-      if (value[b]) begin
-        length = 7'(b + 1);
+    logic [127:0] found;
+    logic [6:0]   position [128];
+    found = {54'd0, value};
+    for (int n = 0; n < 128; n++) begin
+      position[n] = '0;
+    end
+    for (int level = 0; level < 7; level++) begin
+      for (int n = 0; n < (64 >> level); n++) begin
+        position[n] = found[2*n+1] ? (position[2*n+1] | 7'(1 << level)) : position[2*n];
+        found[n] = found[2*n+1] | found[2*n];
       end
     end
-    return length;
+    return found[0] ? position[0] + 7'd1 : 7'd0;
   endfunction
 
   state_t              state;
@@ -255,6 +266,12 @@ module lg_refit (
   logic [2:0]          order [8];
   logic [39:0]         best_magnitude;
   logic [2:0]          best_index;
+  logic                search_valid;
+  logic                search_compare;
+  logic signed [39:0]  search_word;
+  logic [2:0]          search_index;
+  logic [39:0]         search_magnitude;
+  logic [2:0]          compare_index;
   logic [12:0]         threshold;
   logic                few;
   logic                singular;
@@ -287,6 +304,11 @@ module lg_refit (
   logic signed [17:0]  mul_a;
   logic signed [39:0]  mul_b;
   logic                product_valid;
+  logic                addend_valid;
+  tag_t                addend_tag;
+  logic signed [83:0]  addend;
+  logic signed [83:0]  addend_next;
+  logic signed [58:0]  product_negated;
   logic signed [57:0]  product;
   tag_t                product_tag;
   moment_op_t          op;
@@ -303,34 +325,40 @@ module lg_refit (
 
   logic [4:0]          sum_index;
   logic signed [73:0]  sum_value;
+  logic signed [73:0]  operand;
   logic signed [83:0]  accumulator;
   logic signed [83:0]  adder_a;
-  logic signed [83:0]  adder_b;
   logic signed [83:0]  adder_out;
   logic                accumulator_load;
+  logic signed [83:0]  accumulator_value;
 
   logic                divide_load;
+  logic                divide_prepare;
   logic                divide_step;
   logic signed [83:0]  divide_numerator;
   logic signed [39:0]  quotient;
   logic                divide_overflow;
 
-  logic signed [73:0]  shift_in;
-  logic signed [7:0]   shift_amount;
-  logic                shift_negate;
-  logic [2:0]          shift_row;
+  entry_t              entry;
+  logic signed [7:0]   build_amount;
+  logic signed [7:0]   out_amount;
+  logic signed [7:0]   amount;
+  logic                entry_zero;
+  logic                entry_negate;
+  logic [2:0]          entry_row;
+  logic                build_negate;
+  logic [2:0]          build_row;
+  logic                shift_left;
+  logic [5:0]          left_amount;
+  logic [7:0]          right_amount;
   logic signed [39:0]  shifted;
   logic signed [39:0]  build_value;
-  logic [6:0]          shift_in_length;
-  logic signed [46:0]  elim_value;
-  logic [39:0]         head_magnitude;
+  logic [6:0]          length;
+  logic                out_negative;
+  logic [39:0]         operand_magnitude;
   logic signed [7:0]   unknown_exponent;
   logic signed [7:0]   candidate;
   logic [23:0]         mantissa;
-
-  entry_t              entry;
-  logic signed [5:0]   row_scale;
-  logic signed [5:0]   col_scale;
 
   // control clock, open from start to the end of busy
   lg_clock_gate u_gate_control (
@@ -366,29 +394,27 @@ module lg_refit (
   end
 
   assign rotate = (seeking && column != seek_target)
-               || (state == BUILD && step == 6'd9)
+               || (state == BUILD && step == 6'd10)
                || (state == ELIM_ELEMENT && step == 6'd0);
 
-  // matrix rows and writes
-  assign row_a = order[k];
-  assign row_b = (state == BACK_MULTIPLY) ? order[j[2:0]] : order[i];
-
+  // matrix writes. row_a and row_b are registered copies of order[k] and order[i] (order[j]
+  // in back substitution), kept by the microprogram so that the read ports start at a flop
   always_comb begin
     write_enable = 1'b0;
-    write_row = order[i];
+    write_row = row_b;
     write_value = build_value;
     case (state)
       BUILD: begin
-        write_enable = step >= 6'd1 && step <= 6'd8;
-        write_row = shift_row;
+        write_enable = step >= 6'd2 && step <= 6'd9;
+        write_row = build_row;
       end
       ELIM_ELEMENT: begin
-        write_enable = step == 6'd7;
-        write_value = elim_value[39:0];
+        write_enable = step == 6'd8;
+        write_value = accumulator[77:38];
       end
       BACK_DIVIDE: begin
-        write_enable = step == 6'(DIVIDE_STEPS + 1);
-        write_row = order[k];
+        write_enable = step == 6'(DIVIDE_LAST + 1);
+        write_row = row_a;
         write_value = quotient;
       end
       default: write_enable = 1'b0;
@@ -412,6 +438,8 @@ module lg_refit (
     .head_b      (head_b)
   );
 
+  assign operand_magnitude = operand[39] ? 40'(-operand[39:0]) : operand[39:0];
+
   // multiplier issue
   assign op = moment_op(5'(step - 6'd2));
 
@@ -428,7 +456,7 @@ module lg_refit (
         piece = 2'(step - 6'd1);
         a_select = A_QUOTIENT;
         b_select = B_HEAD_A;
-        issue_tag = '{1'b0, 5'd0, piece, piece == 2'd0, 1'b0, CAPTURE_NONE};
+        issue_tag = '{1'b0, 5'd0, piece, 1'b0, 1'b1, CAPTURE_NONE};
       end
       BACK_MULTIPLY: begin
         issue = 1'b1;
@@ -491,47 +519,116 @@ module lg_refit (
     .out_tag   (product_tag)
   );
 
-  // accumulation into a sum or the accumulator
+  // sum reads: the sum of the addend one stage ahead, or the entries and diagonals
+  assign entry = normal_entry(3'(step), j);
   assign sum_index = product_valid ? product_tag.index
                    : (state == BUILD) ? entry.index
-                   : diagonal_sum(3'(step - 6'd4));
+                   : diagonal_sum(3'(step - 6'd2));
 
   lg_refit_sums u_sums (
     .clk         (clk),
     .scan_en     (scan_en),
     .read_index  (sum_index),
     .read_value  (sum_value),
-    .write       (product_valid && product_tag.to_sum),
-    .write_index (product_tag.index),
+    .write       (addend_valid && addend_tag.to_sum),
+    .write_index (addend_tag.index),
     .write_value (adder_out)
   );
 
+  logic operand_clk;
+
+  lg_clock_gate u_gate_operand (
+    .clk       (clk),
+    .enable    ((product_valid && product_tag.to_sum) || state == SCALE || state == BUILD
+                || state == OUT_READ || state == OUT_ABSOLUTE),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (state == OUT_READ) begin
+      operand <= 74'(head_a);
+    end else if (state == OUT_ABSOLUTE) begin
+      operand <= 74'(operand_magnitude);
+    end else begin
+      operand <= sum_value;
+    end
+  end
+
+  // addend stage: the product shifted by 0, 17 or 34 bits and negated for a subtraction
+  assign product_negated = -59'(product);
+
   always_comb begin
-    if (product_tag.load) begin
+    case ({product_tag.subtract, product_tag.shift})
+      3'b000:  addend_next = 84'(product);
+      3'b001:  addend_next = 84'(product) <<< 17;
+      3'b010:  addend_next = 84'(product) <<< 34;
+      3'b100:  addend_next = 84'(product_negated);
+      3'b101:  addend_next = 84'(product_negated) <<< 17;
+      default: addend_next = 84'(product_negated) <<< 34;
+    endcase
+  end
+
+  logic addend_clk;
+  logic addend_valid_clk;
+
+  lg_clock_gate u_gate_addend_valid (
+    .clk       (clk),
+    .enable    (product_valid | addend_valid | rst),
+    .scan_en   (scan_en),
+    .gated_clk (addend_valid_clk)
+  );
+
+  always_ff @(posedge addend_valid_clk) begin
+    if (rst) begin
+      addend_valid <= 1'b0;
+    end else begin
+      addend_valid <= product_valid;
+    end
+  end
+
+  lg_clock_gate u_gate_addend (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend <= addend_next;
+    addend_tag <= product_tag;
+  end
+
+  // accumulation into a sum or the accumulator
+  always_comb begin
+    if (addend_tag.load) begin
       adder_a = '0;
-    end else if (product_tag.to_sum) begin
-      adder_a = 84'(sum_value);
+    end else if (addend_tag.to_sum) begin
+      adder_a = 84'(operand);
     end else begin
       adder_a = accumulator;
     end
-    adder_b = 84'(product) <<< (17 * product_tag.shift);
-    adder_out = product_tag.subtract ? adder_a - adder_b : adder_a + adder_b;
+    adder_out = adder_a + addend;
   end
 
-  assign accumulator_load = state == BACK_LOAD;
+  // the elimination update a - floor(f b / 2^38) is formed as
+  // floor((a 2^38 + 2^38 - 1 - f b) / 2^38), so the result is a slice of the accumulator
+  assign accumulator_load = state == BACK_LOAD || (state == ELIM_ELEMENT && step == 6'd1);
+  assign accumulator_value = (state == BACK_LOAD) ? 84'(head_a) <<< 32
+                           : {{6{head_b[39]}}, head_b, {38{1'b1}}};
 
   logic accumulator_clk;
 
   lg_clock_gate u_gate_accumulator (
     .clk       (clk),
-    .enable    ((product_valid && !product_tag.to_sum) || accumulator_load),
+    .enable    ((addend_valid && !addend_tag.to_sum) || accumulator_load),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );
 
   always_ff @(posedge accumulator_clk) begin
     if (accumulator_load) begin
-      accumulator <= 84'(head_a) <<< 32;
+      accumulator <= accumulator_value;
     end else begin
       accumulator <= adder_out;
     end
@@ -558,32 +655,34 @@ module lg_refit (
 
   lg_clock_gate u_gate_capture (
     .clk       (clk),
-    .enable    (product_valid && product_tag.capture != CAPTURE_NONE),
+    .enable    (addend_valid && addend_tag.capture != CAPTURE_NONE),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    case (product_tag.capture)
-      CAPTURE_PXX:   product_xx <= product[32:0];
-      CAPTURE_PXY:   product_xy <= product[32:0];
-      CAPTURE_PYY:   product_yy <= product[32:0];
-      CAPTURE_Q:     q <= product[33:0];
-      CAPTURE_Q_ADD: q <= q + product[33:0];
+    case (addend_tag.capture)
+      CAPTURE_PXX:   product_xx <= addend[32:0];
+      CAPTURE_PXY:   product_xy <= addend[32:0];
+      CAPTURE_PYY:   product_yy <= addend[32:0];
+      CAPTURE_Q:     q <= addend[33:0];
+      CAPTURE_Q_ADD: q <= q + addend[33:0];
       default:       q <= q;
     endcase
   end
 
   // restoring divider
   assign divide_load = (state == ELIM_DIVIDE || state == BACK_DIVIDE) && step == 6'd0;
+  assign divide_prepare = (state == ELIM_DIVIDE || state == BACK_DIVIDE) && step == 6'd1;
   assign divide_step = (state == ELIM_DIVIDE || state == BACK_DIVIDE)
-                    && step >= 6'd1 && step <= 6'(DIVIDE_STEPS);
+                    && step >= 6'd2 && step <= 6'(DIVIDE_LAST);
   assign divide_numerator = (state == ELIM_DIVIDE) ? 84'(head_b) <<< 38 : accumulator;
 
   lg_refit_divider u_divider (
     .clk       (clk),
     .scan_en   (scan_en),
     .load      (divide_load),
+    .prepare   (divide_prepare),
     .step      (divide_step),
     .numerator (divide_numerator),
     .divisor   (head_a),
@@ -591,49 +690,56 @@ module lg_refit (
     .overflow  (divide_overflow)
   );
 
-  // elimination update
-  assign elim_value = 47'(head_b) - 47'(accumulator >>> 38);
-
-  // shifter for equilibration and output scaling
-  assign entry = normal_entry(3'(step), j);
-  assign row_scale = scale[column_scale({1'b0, 3'(step)})];
-  assign col_scale = scale[column_scale(j)];
-  assign head_magnitude = head_a[39] ? -head_a : head_a;
-  assign unknown_exponent = 8'(scale[column_scale({1'b0, k})]) - 8'(scale[5]) - 8'sd32
-                          - unknown_shift(k);
-  assign shift_in_length = bit_length(shift_in);
-  assign candidate = 8'(shift_in_length) + unknown_exponent;
-
-  always_comb begin
-    if (shift_amount >= 0) begin
-      shifted = 40'(shift_in[39:0] << shift_amount[5:0]);
-    end else begin
-      shifted = 40'(shift_in >>> (-shift_amount));
-    end
-  end
-
-  assign build_value = shift_negate ? -shifted : shifted;
-  assign mantissa = shift_negate ? -shifted[23:0] : shifted[23:0];
+  // shifter for equilibration and output scaling, one stage for the amount, one for the shift
+  assign build_amount = 8'(scale[column_scale({1'b0, 3'(step)})]) + 8'(scale[column_scale(j)]);
+  assign out_amount = unknown_exponent - exponent;
+  assign amount = (state == BUILD) ? build_amount : out_amount;
+  assign build_value = build_negate ? -shifted : shifted;
+  assign mantissa = out_negative ? -shifted[23:0] : shifted[23:0];
+  assign candidate = 8'(length) + unknown_exponent;
 
   logic shift_clk;
 
   lg_clock_gate u_gate_shift (
     .clk       (clk),
-    .enable    (state == SCALE || state == BUILD || state == OUT_READ),
+    .enable    (state == SCALE || state == BUILD || state == OUT_SEEK || state == OUT_READ
+                || state == OUT_SHIFT),
     .scan_en   (scan_en),
     .gated_clk (shift_clk)
   );
 
   always_ff @(posedge shift_clk) begin
+    if (state == BUILD || state == OUT_READ) begin
+      shift_left <= !amount[7];
+      left_amount <= amount[5:0];
+      right_amount <= 8'(-amount);
+    end
+
+    if (state == BUILD) begin
+      entry_zero <= entry.zero;
+      entry_negate <= entry.negate;
+      entry_row <= 3'(step);
+      build_negate <= entry_negate;
+      build_row <= entry_row;
+    end
+
     if (state == OUT_READ) begin
-      shift_in <= 74'(head_magnitude);
-      shift_negate <= head_a[39];
-      shift_amount <= unknown_exponent - exponent;
-    end else begin
-      shift_in <= (state == BUILD && entry.zero) ? '0 : sum_value;
-      shift_negate <= entry.negate;
-      shift_amount <= 8'(row_scale) + 8'(col_scale);
-      shift_row <= 3'(step);
+      out_negative <= head_a[39];
+    end
+
+    if (state == OUT_SEEK) begin
+      unknown_exponent <= 8'(scale[column_scale({1'b0, k})]) - 8'(scale[5]) - 8'sd32
+                        - unknown_shift(k);
+    end
+
+    if (state == BUILD && entry_zero) begin
+      shifted <= '0;
+    end else if (state == BUILD || state == OUT_SHIFT) begin
+      shifted <= shift_left ? 40'(operand[39:0] << left_amount) : 40'(operand >>> right_amount);
+    end
+
+    if (state == SCALE || state == OUT_SHIFT) begin
+      length <= bit_length(operand);
     end
   end
 
@@ -656,15 +762,41 @@ module lg_refit (
     end
   end
 
+  // pivot search: the head, its magnitude, then the compare
+  logic search_clk;
+
+  lg_clock_gate u_gate_search (
+    .clk       (clk),
+    .enable    (state == ELIM_SEARCH || search_valid),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    search_word <= head_b;
+    search_index <= i;
+    search_magnitude <= search_word[39] ? 40'(-search_word) : search_word;
+    compare_index <= search_index;
+  end
+
   // microprogram
   always_ff @(posedge control_clk) begin
     if (rst) begin
       state <= IDLE;
       busy <= 1'b0;
       solved <= 1'b0;
+      search_valid <= 1'b0;
+      search_compare <= 1'b0;
     end else begin
       if (rotate) begin
         column <= (column == 4'd8) ? 4'd0 : column + 4'd1;
+      end
+
+      search_valid <= state == ELIM_SEARCH;
+      search_compare <= search_valid;
+      if (search_compare && (compare_index == k || search_magnitude > best_magnitude)) begin
+        best_magnitude <= search_magnitude;
+        best_index <= compare_index;
       end
 
       case (state)
@@ -688,15 +820,16 @@ module lg_refit (
           end
         end
 
+        // diagonal sums read in steps 2 to 7, bit lengths in 3 to 8, scales in 4 to 9
         SCALE: begin
           step <= step + 6'd1;
-          if (step >= 6'd5 && step <= 6'd10) begin
-            scale[step - 6'd5] <= 6'((7'sd37 - $signed({1'b0, shift_in_length})) >>> 1);
+          if (step >= 6'd4 && step <= 6'd9) begin
+            scale[step - 6'd4] <= 6'((7'sd37 - $signed({1'b0, length})) >>> 1);
           end
-          if (step == 6'd7) begin
-            few <= shift_in < 74'sd4;
+          if (step == 6'd5) begin
+            few <= operand < 74'sd4;
           end
-          if (step == 6'd10) begin
+          if (step == 6'd9) begin
             state <= BUILD;
             step <= '0;
             j <= '0;
@@ -705,17 +838,20 @@ module lg_refit (
           end
         end
 
+        // entries read in steps 0 to 7, shifted in 1 to 8, written in 2 to 9
         BUILD: begin
           step <= step + 6'd1;
-          if (write_enable && {1'b0, shift_row} == j && build_value[36:24] > threshold) begin
-            threshold <= build_value[36:24];
+          // diagonal entries are never negated, so the threshold skips the negation
+          if (write_enable && {1'b0, build_row} == j && shifted[36:24] > threshold) begin
+            threshold <= shifted[36:24];
           end
-          if (step == 6'd9) begin
+          if (step == 6'd10) begin
             step <= '0;
             j <= j + 4'd1;
             if (j == 4'd8) begin
               state <= ELIM_SEEK;
               k <= '0;
+              row_a <= '0;
               singular <= 1'b0;
               overflow <= 1'b0;
               for (int r = 0; r < 8; r++) begin
@@ -729,16 +865,22 @@ module lg_refit (
           if (column == seek_target) begin
             state <= ELIM_SEARCH;
             i <= k;
+            row_b <= row_a;
           end
         end
 
         ELIM_SEARCH: begin
-          if (i == k || (head_b[39] ? -head_b : head_b) > best_magnitude) begin
-            best_magnitude <= head_b[39] ? -head_b : head_b;
-            best_index <= i;
-          end
           i <= i + 3'd1;
+          row_b <= order[3'(i + 3'd1)];
           if (i == 3'd7) begin
+            state <= ELIM_DRAIN;
+            step <= '0;
+          end
+        end
+
+        ELIM_DRAIN: begin
+          step <= step + 6'd1;
+          if (step == 6'd1) begin
             state <= ELIM_SWAP;
           end
         end
@@ -746,6 +888,8 @@ module lg_refit (
         ELIM_SWAP: begin
           order[k] <= order[best_index];
           order[best_index] <= order[k];
+          row_a <= order[best_index];
+          row_b <= (best_index == 3'(k + 3'd1)) ? order[k] : order[3'(k + 3'd1)];
           if (best_magnitude < {27'd0, threshold}) begin
             singular <= 1'b1;
           end
@@ -756,7 +900,7 @@ module lg_refit (
 
         ELIM_DIVIDE: begin
           step <= step + 6'd1;
-          if (step == 6'(DIVIDE_STEPS)) begin
+          if (step == 6'(DIVIDE_LAST)) begin
             overflow <= overflow | divide_overflow;
             state <= ELIM_ELEMENT;
             step <= '0;
@@ -766,8 +910,8 @@ module lg_refit (
 
         ELIM_ELEMENT: begin
           step <= step + 6'd1;
-          if (step == 6'd7) begin
-            if (elim_value[46:39] != {8{elim_value[39]}}) begin
+          if (step == 6'd8) begin
+            if (accumulator[83:77] != {7{accumulator[77]}}) begin
               overflow <= 1'b1;
             end
             step <= '0;
@@ -784,9 +928,11 @@ module lg_refit (
             if (i == 3'd7) begin
               state <= ELIM_SEEK;
               k <= k + 3'd1;
+              row_a <= order[3'(k + 3'd1)];
             end else begin
               state <= ELIM_DIVIDE;
               i <= i + 3'd1;
+              row_b <= order[3'(i + 3'd1)];
             end
           end
         end
@@ -800,6 +946,7 @@ module lg_refit (
         BACK_LOAD: begin
           step <= '0;
           j <= {1'b0, k} + 4'd1;
+          row_b <= order[3'(k + 3'd1)];
           state <= (k == 3'd7) ? BACK_DRAIN : BACK_SEEK_COLUMN;
         end
 
@@ -815,6 +962,7 @@ module lg_refit (
           if (step == 6'd2) begin
             step <= '0;
             j <= j + 4'd1;
+            row_b <= order[3'(j + 4'd1)];
             state <= (j == 4'd7) ? BACK_DRAIN : BACK_SEEK_COLUMN;
           end
         end
@@ -835,7 +983,7 @@ module lg_refit (
 
         BACK_DIVIDE: begin
           step <= step + 6'd1;
-          if (step == 6'(DIVIDE_STEPS + 1)) begin
+          if (step == 6'(DIVIDE_LAST + 1)) begin
             overflow <= overflow | divide_overflow;
             if (k == 3'd0) begin
               state <= OUT_SEEK;
@@ -844,6 +992,7 @@ module lg_refit (
             end else begin
               state <= BACK_SEEK_RHS;
               k <= k - 3'd1;
+              row_a <= order[3'(k - 3'd1)];
             end
           end
         end
@@ -855,14 +1004,23 @@ module lg_refit (
         end
 
         OUT_READ: begin
+          state <= OUT_ABSOLUTE;
+        end
+
+        OUT_ABSOLUTE: begin
+          state <= OUT_SHIFT;
+        end
+
+        OUT_SHIFT: begin
           state <= OUT_EVALUATE;
         end
 
         OUT_EVALUATE: begin
-          if (!pass && shift_in != '0 && candidate > top) begin
+          if (!pass && length != '0 && candidate > top) begin
             top <= candidate;
           end
           k <= k + 3'd1;
+          row_a <= order[3'(k + 3'd1)];
           state <= OUT_SEEK;
           if (k == 3'd7) begin
             state <= pass ? OUT_FINISH : OUT_EXPONENT;

@@ -13,24 +13,62 @@ module lg_refit_multiplier #(
   output logic [TAG_BITS-1:0] out_tag
 );
 
+  localparam int ROWS = 18;
+
   logic                operand_valid;
-  logic                partial_valid;
+  logic                next_valid;
+  logic [TAG_BITS-1:0] next_tag;
   logic signed [17:0]  a_reg;
   logic signed [39:0]  b_reg;
   logic [TAG_BITS-1:0] operand_tag;
-  logic [TAG_BITS-1:0] partial_tag;
-  logic signed [46:0]  partial_low;
-  logic signed [46:0]  partial_mid;
-  logic signed [46:0]  partial_high;
+  logic [57:0]         row [ROWS];
+  logic [57:0]         low_rows [9];
+  logic [57:0]         high_rows [9];
+  logic [57:0]         low_sum_next;
+  logic [57:0]         low_carry_next;
+  logic [57:0]         high_sum_next;
+  logic [57:0]         high_carry_next;
+  logic [57:0]         low_sum;
+  logic [57:0]         low_carry;
+  logic [57:0]         high_sum;
+  logic [57:0]         high_carry;
+  logic [57:0]         final_sum;
+  logic [57:0]         final_carry;
   logic                operand_clk;
   logic                partial_clk;
   logic                product_clk;
   logic                valid_clk;
 
+  function automatic logic [57:0] majority(input logic [57:0] x, input logic [57:0] y,
+                                           input logic [57:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // nine rows to two in four carry-save levels
+  task automatic compress_nine(input logic [57:0] r [9], output logic [57:0] sum,
+                               output logic [57:0] carry);
+    logic [57:0] level1 [6];
+    logic [57:0] level2 [4];
+    logic [57:0] level3 [3];
+    for (int g = 0; g < 3; g++) begin
+      level1[2*g] = r[3*g] ^ r[3*g+1] ^ r[3*g+2];
+      level1[2*g+1] = majority(r[3*g], r[3*g+1], r[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
+      level2[2*g+1] = majority(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = majority(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    sum = level3[0] ^ level3[1] ^ level3[2];
+    carry = majority(level3[0], level3[1], level3[2]);
+  endtask
+
   // stage valids
   lg_clock_gate u_gate_valid (
     .clk       (clk),
-    .enable    (in_valid | operand_valid | partial_valid | out_valid | rst),
+    .enable    (in_valid | operand_valid | next_valid | out_valid | rst),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
   );
@@ -38,12 +76,12 @@ module lg_refit_multiplier #(
   always_ff @(posedge valid_clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
-      partial_valid <= 1'b0;
+      next_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       operand_valid <= in_valid;
-      partial_valid <= operand_valid;
-      out_valid <= partial_valid;
+      next_valid <= operand_valid;
+      out_valid <= next_valid;
     end
   end
 
@@ -61,7 +99,25 @@ module lg_refit_multiplier #(
     operand_tag <= in_tag;
   end
 
-  // three 6 x 40 partial products, the top one signed
+  // partial product rows, the top one negative
+  always_comb begin
+    for (int r = 0; r < ROWS - 1; r++) begin
+      row[r] = a_reg[r] ? 58'(b_reg) << r : '0;
+    end
+    row[ROWS-1] = a_reg[17] ? {~b_reg[39], ~b_reg, 17'h1ffff} : '0;
+
+    // the +1 of the negated top row goes into the free bit 0 of row 1
+    row[1][0] = a_reg[17];
+
+    for (int r = 0; r < 9; r++) begin
+      low_rows[r] = row[r];
+      high_rows[r] = row[r+9];
+    end
+    compress_nine(low_rows, low_sum_next, low_carry_next);
+    compress_nine(high_rows, high_sum_next, high_carry_next);
+  end
+
+  // rows 0 to 8 and 9 to 17 reduced to two carry-save pairs
   lg_clock_gate u_gate_partial (
     .clk       (clk),
     .enable    (operand_valid),
@@ -70,23 +126,33 @@ module lg_refit_multiplier #(
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_low <= $signed({1'b0, a_reg[5:0]}) * b_reg;
-    partial_mid <= $signed({1'b0, a_reg[11:6]}) * b_reg;
-    partial_high <= $signed(a_reg[17:12]) * b_reg;
-    partial_tag <= operand_tag;
+    low_sum <= low_sum_next;
+    low_carry <= low_carry_next;
+    high_sum <= high_sum_next;
+    high_carry <= high_carry_next;
+    next_tag <= operand_tag;
   end
 
-  // sum of the partial products
+  // four to two, then the carry-propagate sum
+  always_comb begin
+    logic [57:0] middle_sum;
+    logic [57:0] middle_carry;
+    middle_sum = low_sum ^ low_carry ^ high_sum;
+    middle_carry = majority(low_sum, low_carry, high_sum);
+    final_sum = middle_sum ^ middle_carry ^ high_carry;
+    final_carry = majority(middle_sum, middle_carry, high_carry);
+  end
+
   lg_clock_gate u_gate_product (
     .clk       (clk),
-    .enable    (partial_valid),
+    .enable    (next_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product <= 58'(partial_low) + (58'(partial_mid) <<< 6) + (58'(partial_high) <<< 12);
-    out_tag <= partial_tag;
+    product <= $signed(final_sum + final_carry);
+    out_tag <= next_tag;
   end
 
 endmodule

@@ -37,12 +37,11 @@ module lg_refit_sums (
     assign value[s] = 74'(sum);
   end
 
+  // one-hot and-or read, not a priority chain
   always_comb begin
     read_value = '0;
     for (int s = 0; s < SUMS; s++) begin
-      if (read_index == 5'(s)) begin
-        read_value = value[s];
-      end
+      read_value = read_value | (value[s] & {74{read_index == 5'(s)}});
     end
   end
 

@@ -5,7 +5,7 @@ integers, and solves the equations by Gaussian elimination with partial
 pivoting in 40-bit fixed point. It is the one sequenced unit of the block. A
 state machine steps one pipelined multiplier, one restoring divider, a register
 file of sums and a rotating matrix store through a fixed program, so the unit
-is busy for exactly 11,618 cycles whatever the data.
+is busy for exactly 11,878 cycles whatever the data.
 
 Ports
 -----
@@ -44,7 +44,7 @@ Ports
    * - ``busy``
      - out
      - 1
-     - high from the cycle after ``start`` for 11,618 cycles
+     - high from the cycle after ``start`` for 11,878 cycles
    * - ``solved``
      - out
      - 1
@@ -145,7 +145,9 @@ cycle 1, and 28 products are issued in cycles 2 to 29: the 20 distinct
 products of the moments, the five linear terms multiplied by one, and one
 more for each of :math:`\sum qx^2`, :math:`\sum qxy`, :math:`\sum qy^2`,
 because :math:`q` is split into a 17-bit low and a 16-bit high part. Each
-product is added into its sum four cycles after issue. Slots whose mask bit
+product is added into its sum in the fifth cycle after issue, and its sum is
+read in the cycle before, so the program never issues two products for one
+sum in adjacent cycles. Slots whose mask bit
 is clear read nothing and issue nothing, except slot 0. Slot 0 always runs,
 with its operands forced to zero when its bit is clear, and its first
 addition into each sum loads instead of adds, so the sums need no separate
@@ -191,7 +193,10 @@ Rows are addressed through an order table, so a row exchange swaps two
 4. Each entry of row i from column k+1 to 8 becomes
    :math:`a_{ij} - \lfloor f a_{kj} / 2^{38} \rfloor`. The product is exact
    (79 bits) and the shift rounds toward minus infinity. A result outside the
-   40-bit range sets the overflow flag and is stored wrapped.
+   40-bit range sets the overflow flag and is stored wrapped. The accumulator
+   is loaded with :math:`a_{ij} 2^{38} + 2^{38} - 1` and the three partial
+   products are subtracted from it, so the result is bits 77 to 38 of the
+   accumulator, with no subtractor after it.
 
 Column k of the rows below is not cleared, because it is never read again.
 
@@ -215,8 +220,8 @@ Division
 
 The divider is a restoring divider on magnitudes with the sign applied to the
 quotient, so the quotient truncates toward zero. It takes the 84-bit
-numerator and the 40-bit divisor in one cycle, then develops one quotient bit
-a cycle for 39 cycles. The quotient magnitude must be below :math:`2^{39}`.
+numerator and the 40-bit divisor in one cycle, forms their magnitudes in the
+next, then develops one quotient bit a cycle for 39 cycles. The quotient magnitude must be below :math:`2^{39}`.
 A numerator whose magnitude shifted right by 39 is not below the divisor
 magnitude (a zero divisor included) sets the overflow flag.
 
@@ -265,24 +270,24 @@ bound is fixed, so is every seek.
      - 8,192
    * - scales
      - pipeline drain, six diagonal sums, :math:`s_c`, inlier count
-     - 11
+     - 10
    * - build
-     - 9 columns of 8 shifted entries and one rotation
-     - 90
+     - 9 columns of 8 entries (read, shift, write) and one rotation
+     - 99
    * - elimination
-     - 8 pivot searches, 28 divisions of 40 cycles, 168 updates of 8 cycles, seeks
-     - 2,635
+     - 8 pivot searches, 28 divisions of 41 cycles, 168 updates of 9 cycles, seeks
+     - 2,847
    * - back substitution
-     - 8 divisions of 41 cycles, 28 products of 3 cycles, seeks
-     - 624
+     - 8 divisions of 42 cycles, 28 products of 3 cycles, seeks
+     - 632
    * - output
      - exponent pass and mantissa pass over the eight unknowns
-     - 66
+     - 98
    * - total
      -
-     - 11,618
+     - 11,878
 
-The solve phases take 3,426 cycles. The unit finishes 1,182 cycles before
+The solve phases take 3,686 cycles. The unit finishes 922 cycles before
 the end of its 12,800-cycle slot.
 
 Datapath
@@ -294,21 +299,25 @@ Datapath
    * - block
      - structure
    * - multiplier
-     - 18 x 40 signed, three stages: operand registers, three 6 x 40 partial
-       products, their sum (58 bits)
+     - 18 x 40 signed, three stages: operand registers, two carry-save trees
+       of nine partial-product rows, a four-to-two reduction and the 58-bit
+       sum
    * - accumulation
-     - one 84-bit adder into a sum register or the accumulator, with the
-       product shifted by 0, 17 or 34 bits
+     - an addend register (the product shifted by 0, 17 or 34 bits, negated
+       for a subtraction), then one 84-bit adder into a sum register or the
+       accumulator
    * - sums
      - 24 registers of exact width (1,119 bits), one clock gate each, one 24:1
-       read port
+       read port into a 74-bit operand register
    * - matrix store
-     - 8 x 9 x 40 bits, one gate for the rotating body and one for each row head
+     - 8 x 9 x 40 bits, one gate for the rotating body and one for each row
+       head; the two read ports are selected by registered row numbers
    * - divider
      - 40-bit remainder, 39-bit quotient shift register, 41-bit subtractor
    * - shifter
      - 74-bit arithmetic shifter for the entries and the mantissas
-       (amounts -128 to 63), 74-bit bit-length encoder
+       (amounts -128 to 63, registered a cycle ahead), 74-bit bit-length
+       encoder as a seven-level tree
 
 Wider operands pass through the multiplier as 17-bit pieces: the low and middle
 pieces unsigned, the top piece (bits 39 to 34) signed. A 40 x 40 product takes
@@ -344,39 +353,43 @@ rounding of the destinations and from the noise. A set of collinear points
 gives a pivot of a few LSB against a threshold of several thousand and is
 reported as singular.
 
-Size
-----
+Size and timing
+---------------
 
-Synthesis with Yosys and ABC on the ASAP7 RVT SS library, without scan
-insertion or buffering, gives 18,229 cells, of which 5,222 are flip-flops
-and 44 are clock gates. That is about twice the estimate of 9,000 cells in
-the plan. The submodules synthesized alone account for most of it:
+The unit timing script (``scripts/unit_sta.sh refit lg_refit``) synthesizes
+the unit with Yosys, Kogge-Stone adders and the flow's ABC speed script on the
+ASAP7 LVT and RVT SS libraries, and times it with OpenSTA at 842 ps with
+25 ps of uncertainty, a 5% late derate, an ideal clock and no wires.
 
 .. list-table::
    :header-rows: 1
 
-   * - module
-     - cells
-     - flip-flops
-   * - ``lg_refit_matrix``
-     - 4,817
-     - 2,880
-   * - ``lg_refit_multiplier``
-     - 3,931
-     - 281
-   * - ``lg_refit_sums``
-     - 1,944
-     - 1,119
-   * - ``lg_refit_divider``
-     - 1,106
-     - 121
-   * - control, accumulator, shifter and operand selection
-     - about 6,400
-     - 821
-   * - total (flat)
+   * - figure
+     - before pipelining
+     - now
+   * - cells
      - 18,229
+     - 24,709
+   * - flip-flops
      - 5,222
+     - 5,537
+   * - clock gates
+     - 44
+     - 48
+   * - worst slack
+     - -748 ps
+     - -94 ps
+   * - total negative slack
+     - -684 ns
+     - -14.3 ns
+
+The unit still misses the clock. ABC maps the flattened unit to one global
+delay and relaxes every shorter path to it, so the failing paths (the 84-bit
+accumulation, the divider step, the sum read into the operand register, the
+58-bit product sum and the entry shifter into the matrix heads) fail by
+similar amounts. The size is about 2.7 times the estimate of 9,000 cells in
+the plan. The carry-save multiplier is larger than the array that Yosys
+builds from a plain product, and the pipeline added about 300 flip-flops.
 
 The matrix store and the sums are flip-flops because no SRAM is free in the
-refit slot and the unit has no second memory port. Yosys's Booth mapping
-(``synth -booth``) makes the multiplier larger (5,517 cells, 19,809 in total).
+refit slot and the unit has no second memory port.
