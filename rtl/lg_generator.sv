@@ -21,21 +21,22 @@ module lg_generator
   output logic         busy
 );
 
-  localparam int PERIOD = 63;
+  localparam int PERIOD = 64;
   localparam int ACC_BITS = 54;
   localparam int MANT_BITS = 17;
   localparam int FLOAT_BITS = 1 + 6 + MANT_BITS;
 
-  // cycles within a period
+  // cycles within a period, as decoded; a pass enters the operand stage one cycle later
   localparam int CYCLE_DET_SOURCE = 0;
   localparam int CYCLE_ENTRY_SOURCE = 6;
   localparam int CYCLE_DET_DEST = 16;
   localparam int CYCLE_ENTRY_DEST = 22;
   localparam int CYCLE_ADJ = 32;
   localparam int CYCLE_DRAW = 41;
-  localparam int CYCLE_PRODUCT = 45;
-  localparam int CYCLE_CONVERT = 4;
-  localparam int CYCLE_WRITE = 13;
+  localparam int CYCLE_IDLE = 45;
+  localparam int CYCLE_PRODUCT = 46;
+  localparam int CYCLE_CONVERT = 5;
+  localparam int CYCLE_WRITE = 15;
 
   // period 0 draws for hypothesis 0, period p computes hypothesis p-1, period 65 writes the last
   localparam int LAST_PERIOD = HYPOTHESES + 1;
@@ -76,7 +77,7 @@ module lg_generator
   logic last_write;
 
   assign period_end = (cycle == 6'(PERIOD - 1));
-  assign last_write = (period == 7'(LAST_PERIOD)) && (cycle == 6'(CYCLE_WRITE));
+  assign last_write = (period == 7'(LAST_PERIOD)) && (cycle == 6'(CYCLE_WRITE + 1));
 
   always_ff @(posedge ctrl_clk) begin
     if (rst) begin
@@ -91,11 +92,9 @@ module lg_generator
       if (last_write) begin
         busy <= 1'b0;
       end
+      cycle <= cycle + 6'd1;
       if (period_end) begin
-        cycle <= '0;
         period <= period + 7'd1;
-      end else begin
-        cycle <= cycle + 6'd1;
       end
     end
   end
@@ -129,28 +128,12 @@ module lg_generator
 
   assign few_matches = (count < 9'd4);
 
-  // sample draws
+  // schedule
   logic [2:0]  kind;
   logic [4:0]  step;
   logic        dest_quad;
   logic        issue_valid;
-  logic [31:0] lfsr_state;
-  logic [31:0] lfsr_ahead;
-  logic [31:0] seed_value;
 
-  // an lfsr at zero never leaves it
-  assign seed_value = (seed == 32'd0) ? SEED_ZERO_SUBSTITUTE : seed;
-
-  lg_lfsr u_lfsr (
-    .clk     (pipe_clk),
-    .load    (start),
-    .seed    (seed_value),
-    .advance (issue_valid && (kind == KIND_DRAW)),
-    .state   (lfsr_state),
-    .ahead   (lfsr_ahead)
-  );
-
-  // schedule
   always_comb begin
     kind = KIND_NONE;
     step = '0;
@@ -172,54 +155,58 @@ module lg_generator
     end else if (cycle < 6'(CYCLE_DRAW)) begin
       kind = KIND_ADJ;
       step = 5'(cycle - 6'(CYCLE_ADJ));
-    end else if (cycle < 6'(CYCLE_PRODUCT)) begin
+    end else if (cycle < 6'(CYCLE_IDLE)) begin
       kind = KIND_DRAW;
       step = 5'(cycle - 6'(CYCLE_DRAW));
-    end else begin
+    end else if (cycle >= 6'(CYCLE_PRODUCT)) begin
       kind = KIND_PRODUCT;
       step = 5'(cycle - 6'(CYCLE_PRODUCT));
     end
-    issue_valid = (kind == KIND_DRAW) ? draw_period : compute_period;
-  end
-
-  // sampled matches
-  logic [63:0] point [4];
-  logic [15:0] point_x [4];
-  logic [15:0] point_y [4];
-
-  // the source quad is the reference position, the destination quad the query position
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      point_x[k] = dest_quad ? point[k][63:48] : point[k][31:16];
-      point_y[k] = dest_quad ? point[k][47:32] : point[k][15:0];
+    if (kind == KIND_DRAW) begin
+      issue_valid = draw_period;
+    end else begin
+      issue_valid = compute_period && (kind != KIND_NONE);
     end
   end
 
-  // stored values
-  logic [35:0]           det [3];
-  logic [FLOAT_BITS-1:0] source_m [9];
-  logic [FLOAT_BITS-1:0] dest_m [9];
-  logic [FLOAT_BITS-1:0] adj_m [9];
-  logic [FLOAT_BITS-1:0] product_m [9];
-  logic [5:0]            source_shift;
-  logic [5:0]            dest_shift;
-  logic [5:0]            adj_shift;
-  logic [5:0]            product_shift;
-
-  function automatic logic [17:0] difference(input logic [15:0] minuend, input logic [15:0] subtrahend);
-    logic [16:0] value;
-    value = {1'b0, minuend} - {1'b0, subtrahend};
-    return {value[16], value[16] ? 17'(-value) : value};
-  endfunction
-
-  // sign and magnitude of m >> (shift - exponent), truncated toward zero
-  function automatic logic [17:0] mantissa(input logic [FLOAT_BITS-1:0] value, input logic [5:0] shift);
-    logic [5:0] distance;
-    distance = shift - value[22:17];
-    return {value[23], (distance >= 6'(MANT_BITS)) ? 17'd0 : value[16:0] >> distance};
-  endfunction
-
   // operand selection
+  typedef struct packed {
+    logic       last;
+    logic       row3;
+    logic       use_den;
+    logic       zero_check;
+    logic [2:0] dest_group;
+    logic [3:0] dest_index;
+  } control_t;
+
+  typedef struct packed {
+    logic [1:0] a0_source;
+    logic [1:0] a1_source;
+    logic [1:0] b0_source;
+    logic [1:0] b1_source;
+    logic [7:0] a_minuend;
+    logic [7:0] a_subtrahend;
+    logic [7:0] b0_point;
+    logic [7:0] b1_point;
+    logic [7:0] b_subtrahend;
+    logic       b_centre;
+    logic       b0_use_y;
+    logic       b1_use_y;
+    logic [1:0] a0_det;
+    logic       a0_high;
+    logic       a1_high;
+    logic [17:0] a0_choice;
+    logic [17:0] a1_choice;
+    logic [17:0] b0_choice;
+    logic [17:0] b1_choice;
+    logic       read_source;
+    logic       draw;
+    logic       negate0;
+    logic       negate1;
+    logic       first;
+    control_t   control;
+  } select_t;
+
   logic [1:0]  a0_source;
   logic [1:0]  a1_source;
   logic [1:0]  b0_source;
@@ -453,7 +440,118 @@ module lg_generator
     endcase
   end
 
+  // corners are selected one-hot, source quad in the low four bits
+  function automatic logic [7:0] corner(input logic [1:0] index, input logic dest);
+    logic [3:0] point;
+    point = 4'(1) << index;
+    return dest ? {point, 4'd0} : {4'd0, point};
+  endfunction
+
+  // entries are selected one-hot, source matrix in the low nine bits
+  function automatic logic [17:0] choice(input logic [3:0] index, input logic source);
+    logic [8:0] entry;
+    entry = 9'(1) << index;
+    return source ? {9'd0, entry} : {entry, 9'd0};
+  endfunction
+
+  // decoded one cycle ahead of the operand stage
+  select_t select;
+  logic    select_valid;
+
+  always_ff @(posedge pipe_clk) begin
+    select <= '{a0_source, a1_source, b0_source, b1_source, corner(a_minuend, dest_quad),
+                corner(a_subtrahend, dest_quad), corner(b0_point, dest_quad), corner(b1_point, dest_quad),
+                corner(b_subtrahend, dest_quad), b_centre, b0_use_y, b1_use_y, a0_det, a0_high, a1_high,
+                choice(a0_index, kind == KIND_ADJ), choice(a1_index, kind == KIND_ADJ),
+                choice(b0_index, kind == KIND_ADJ), choice(b1_index, kind == KIND_ADJ),
+                kind == KIND_ADJ, kind == KIND_DRAW,
+                negate0, negate1, first, '{last, row3, use_den, zero_check, dest_group, dest_index}};
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= issue_valid;
+    end
+  end
+
+  // sample draws
+  logic [31:0] lfsr_state;
+  logic [31:0] lfsr_ahead;
+  logic [31:0] seed_value;
+
+  // an lfsr at zero never leaves it
+  assign seed_value = (seed == 32'd0) ? SEED_ZERO_SUBSTITUTE : seed;
+
+  lg_lfsr u_lfsr (
+    .clk     (pipe_clk),
+    .load    (start),
+    .seed    (seed_value),
+    .advance (select_valid && select.draw),
+    .state   (lfsr_state),
+    .ahead   (lfsr_ahead)
+  );
+
+  // sampled matches, the reference position for the source quad and the query position for the destination
+  logic [63:0] point [4];
+
+  function automatic logic [15:0] pick_x(input logic [7:0] choice, input logic [255:0] points);
+    logic [15:0] value;
+    value = '0;
+    for (int k = 0; k < 4; k++) begin
+      value = value | (points[64*k+16 +: 16] & {16{choice[k]}}) | (points[64*k+48 +: 16] & {16{choice[4+k]}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] pick_y(input logic [7:0] choice, input logic [255:0] points);
+    logic [15:0] value;
+    value = '0;
+    for (int k = 0; k < 4; k++) begin
+      value = value | (points[64*k +: 16] & {16{choice[k]}}) | (points[64*k+32 +: 16] & {16{choice[4+k]}});
+    end
+    return value;
+  endfunction
+
+  // stored values
+  logic [35:0]           det [3];
+  logic [FLOAT_BITS-1:0] source_m [9];
+  logic [FLOAT_BITS-1:0] dest_m [9];
+  logic [FLOAT_BITS-1:0] adj_m [9];
+  logic [FLOAT_BITS-1:0] product_m [9];
+  logic [5:0]            source_shift;
+  logic [5:0]            dest_shift;
+  logic [5:0]            adj_shift;
+  logic [5:0]            product_shift;
+
+  // both differences are formed, so the sign only selects
+  function automatic logic [17:0] difference(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic [16:0] forward;
+    logic [16:0] backward;
+    forward = {1'b0, minuend} - {1'b0, subtrahend};
+    backward = {1'b0, subtrahend} - {1'b0, minuend};
+    return {forward[16], forward[16] ? backward : forward};
+  endfunction
+
+  // sign and magnitude of m >> (shift - exponent), truncated toward zero
+  function automatic logic [17:0] mantissa(input logic [FLOAT_BITS-1:0] value, input logic [5:0] shift);
+    logic [5:0] distance;
+    distance = shift - value[22:17];
+    return {value[23], (distance >= 6'(MANT_BITS)) ? 17'd0 : value[16:0] >> distance};
+  endfunction
+
   // operand values, sign and magnitude
+  logic [17:0] a0_choice;
+  logic [17:0] a1_choice;
+  logic [17:0] b0_choice;
+  logic [17:0] b1_choice;
+
+  assign a0_choice = select.a0_choice;
+  assign a1_choice = select.a1_choice;
+  assign b0_choice = select.b0_choice;
+  assign b1_choice = select.b1_choice;
+
   logic [17:0] a0_diff;
   logic [17:0] a1_diff;
   logic [17:0] b0_diff;
@@ -475,63 +573,78 @@ module lg_generator
     logic [15:0] b0_subtrahend;
     logic [15:0] b1_subtrahend;
     logic [15:0] centre_value;
+    logic [FLOAT_BITS-1:0] a0_entry;
+    logic [FLOAT_BITS-1:0] a1_entry;
+    logic [FLOAT_BITS-1:0] b0_entry;
+    logic [FLOAT_BITS-1:0] b1_entry;
+    logic [5:0]  a_shift;
+    logic [5:0]  b_shift;
 
-    a0_diff = difference(point_x[a_minuend], point_x[a_subtrahend]);
-    a1_diff = difference(point_y[a_minuend], point_y[a_subtrahend]);
+    logic [255:0] points;
 
-    b0_minuend = b0_use_y ? point_y[b0_point] : point_x[b0_point];
-    b1_minuend = b1_use_y ? point_y[b1_point] : point_x[b1_point];
-    centre_value = b0_use_y ? centre_y : centre_x;
-    b0_subtrahend = b_centre ? centre_value : point_y[b_subtrahend];
-    b1_subtrahend = b_centre ? centre_value : point_x[b_subtrahend];
+    points = {point[3], point[2], point[1], point[0]};
+    a0_diff = difference(pick_x(select.a_minuend, points), pick_x(select.a_subtrahend, points));
+    a1_diff = difference(pick_y(select.a_minuend, points), pick_y(select.a_subtrahend, points));
+
+    b0_minuend = select.b0_use_y ? pick_y(select.b0_point, points) : pick_x(select.b0_point, points);
+    b1_minuend = select.b1_use_y ? pick_y(select.b1_point, points) : pick_x(select.b1_point, points);
+    centre_value = select.b0_use_y ? centre_y : centre_x;
+    b0_subtrahend = select.b_centre ? centre_value : pick_y(select.b_subtrahend, points);
+    b1_subtrahend = select.b_centre ? centre_value : pick_x(select.b_subtrahend, points);
     b0_diff = difference(b0_minuend, b0_subtrahend);
     b1_diff = difference(b1_minuend, b1_subtrahend);
 
-    if (kind == KIND_ADJ) begin
-      a0_float = mantissa(source_m[a0_index], source_shift);
-      a1_float = mantissa(source_m[a1_index], source_shift);
-      b0_float = mantissa(source_m[b0_index], source_shift);
-      b1_float = mantissa(source_m[b1_index], source_shift);
-    end else begin
-      a0_float = mantissa(dest_m[a0_index], dest_shift);
-      a1_float = mantissa(dest_m[a1_index], dest_shift);
-      b0_float = mantissa(adj_m[b0_index], adj_shift);
-      b1_float = mantissa(adj_m[b1_index], adj_shift);
+    // one shifter per operand, after the entry is selected
+    a0_entry = '0;
+    a1_entry = '0;
+    b0_entry = '0;
+    b1_entry = '0;
+    for (int k = 0; k < 9; k++) begin
+      a0_entry = a0_entry | (source_m[k] & {FLOAT_BITS{a0_choice[k]}}) | (dest_m[k] & {FLOAT_BITS{a0_choice[9+k]}});
+      a1_entry = a1_entry | (source_m[k] & {FLOAT_BITS{a1_choice[k]}}) | (dest_m[k] & {FLOAT_BITS{a1_choice[9+k]}});
+      b0_entry = b0_entry | (source_m[k] & {FLOAT_BITS{b0_choice[k]}}) | (adj_m[k] & {FLOAT_BITS{b0_choice[9+k]}});
+      b1_entry = b1_entry | (source_m[k] & {FLOAT_BITS{b1_choice[k]}}) | (adj_m[k] & {FLOAT_BITS{b1_choice[9+k]}});
     end
+    a_shift = select.read_source ? source_shift : dest_shift;
+    b_shift = select.read_source ? source_shift : adj_shift;
+    a0_float = mantissa(a0_entry, a_shift);
+    a1_float = mantissa(a1_entry, a_shift);
+    b0_float = mantissa(b0_entry, b_shift);
+    b1_float = mantissa(b1_entry, b_shift);
 
     // 35-bit determinant magnitudes split into 18-bit chunks
-    a0_chunk = {det[a0_det][35], a0_high ? {1'b0, det[a0_det][34:18]} : det[a0_det][17:0]};
-    a1_chunk = {det[0][35], a1_high ? {1'b0, det[0][34:18]} : det[0][17:0]};
+    a0_chunk = {det[select.a0_det][35], select.a0_high ? {1'b0, det[select.a0_det][34:18]} : det[select.a0_det][17:0]};
+    a1_chunk = {det[0][35], select.a1_high ? {1'b0, det[0][34:18]} : det[0][17:0]};
 
-    case (a0_source)
+    case (select.a0_source)
       SOURCE_DIFF: a0_value = {a0_diff[17], 1'b0, a0_diff[16:0]};
       SOURCE_FLOAT: a0_value = {a0_float[17], 1'b0, a0_float[16:0]};
-      SOURCE_OTHER: a0_value = (kind == KIND_DRAW) ? {3'b000, lfsr_ahead[15:0]} : a0_chunk;
+      SOURCE_OTHER: a0_value = select.draw ? {3'b000, lfsr_ahead[15:0]} : a0_chunk;
       default: a0_value = '0;
     endcase
 
-    case (a1_source)
+    case (select.a1_source)
       SOURCE_DIFF: a1_value = {a1_diff[17], 1'b0, a1_diff[16:0]};
       SOURCE_FLOAT: a1_value = {a1_float[17], 1'b0, a1_float[16:0]};
       SOURCE_OTHER: a1_value = a1_chunk;
       default: a1_value = '0;
     endcase
 
-    case (b0_source)
+    case (select.b0_source)
       SOURCE_DIFF: b0_value = b0_diff;
       SOURCE_FLOAT: b0_value = b0_float;
       SOURCE_OTHER: b0_value = {9'd0, count};
       default: b0_value = '0;
     endcase
 
-    case (b1_source)
+    case (select.b1_source)
       SOURCE_DIFF: b1_value = b1_diff;
       SOURCE_FLOAT: b1_value = b1_float;
       default: b1_value = '0;
     endcase
   end
 
-  // stage 1: operand registers
+  // operand registers
   logic [17:0] operand_a0;
   logic [16:0] operand_b0;
   logic [17:0] operand_a1;
@@ -547,82 +660,62 @@ module lg_generator
     operand_b0 <= b0_value[16:0];
     operand_a1 <= a1_value[17:0];
     operand_b1 <= b1_value[16:0];
-    operand_negate0 <= a0_value[18] ^ b0_value[17] ^ negate0;
-    operand_negate1 <= a1_value[18] ^ b1_value[17] ^ negate1;
-    operand_high0 <= a0_high;
-    operand_high1 <= a1_high;
-    operand_first <= first;
+    operand_negate0 <= a0_value[18] ^ b0_value[17] ^ select.negate0;
+    operand_negate1 <= a1_value[18] ^ b1_value[17] ^ select.negate1;
+    operand_high0 <= select.a0_high;
+    operand_high1 <= select.a1_high;
+    operand_first <= select.first;
   end
 
-  // stages 2 and 3: products and accumulator
-  logic [ACC_BITS-1:0] acc;
+  // products, accumulator and its magnitude
+  logic [ACC_BITS-1:0] result_magnitude;
+  logic                result_negative;
 
   lg_gen_mac u_mac (
-    .clk     (pipe_clk),
-    .a0      (operand_a0),
-    .b0      (operand_b0),
-    .negate0 (operand_negate0),
-    .high0   (operand_high0),
-    .a1      (operand_a1),
-    .b1      (operand_b1),
-    .negate1 (operand_negate1),
-    .high1   (operand_high1),
-    .first   (operand_first),
-    .acc     (acc)
+    .clk       (pipe_clk),
+    .a0        (operand_a0),
+    .b0        (operand_b0),
+    .negate0   (operand_negate0),
+    .high0     (operand_high0),
+    .a1        (operand_a1),
+    .b1        (operand_b1),
+    .negate1   (operand_negate1),
+    .high1     (operand_high1),
+    .first     (operand_first),
+    .magnitude (result_magnitude),
+    .negative  (result_negative)
   );
 
   // control travelling with the operands
-  typedef struct packed {
-    logic       last;
-    logic       row3;
-    logic       use_den;
-    logic       zero_check;
-    logic [2:0] dest_group;
-    logic [3:0] dest_index;
-  } control_t;
-
   control_t   control_1;
   control_t   control_2;
   control_t   control_3;
-  logic [3:1] valid;
+  control_t   control_4;
+  logic [4:1] valid;
 
   always_ff @(posedge pipe_clk) begin
-    control_1 <= '{last, row3, use_den, zero_check, dest_group, dest_index};
+    control_1 <= select.control;
     control_2 <= control_1;
     control_3 <= control_2;
+    control_4 <= control_3;
   end
 
   always_ff @(posedge ctrl_clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[2:1], issue_valid};
+      valid <= {valid[3:1], select_valid};
     end
   end
 
-  // stage 3: result of the accumulator
-  logic                result_valid;
-  logic                den_valid;
-  logic                draw_valid;
-  logic [ACC_BITS-1:0] result_magnitude;
-  logic [ACC_BITS-1:0] stage_magnitude;
-  logic                stage_sign;
+  // result of the accumulator
+  logic result_valid;
+  logic den_valid;
+  logic draw_valid;
 
-  assign result_valid = valid[3] && control_3.last;
-  assign den_valid = valid[3] && control_3.use_den;
-  assign draw_valid = result_valid && (control_3.dest_group == DEST_INDEX);
-  assign result_magnitude = acc[ACC_BITS-1] ? -acc : acc;
-
-  always_comb begin
-    stage_sign = acc[ACC_BITS-1];
-    stage_magnitude = result_magnitude;
-    if (den_valid) begin
-      stage_sign = det[0][35];
-      stage_magnitude = ACC_BITS'(det[0][34:0]) << 14;
-    end else if (control_3.row3) begin
-      stage_magnitude = result_magnitude << 14;
-    end
-  end
+  assign result_valid = valid[4] && control_4.last;
+  assign den_valid = valid[4] && control_4.use_den;
+  assign draw_valid = result_valid && (control_4.dest_group == DEST_INDEX);
 
   // the four determinants relative to corner 2, den first
   for (genvar k = 0; k < 3; k++) begin : g_det
@@ -630,7 +723,7 @@ module lg_generator
 
     lg_clock_gate u_gate (
       .clk       (clk),
-      .enable    (result_valid && (control_3.dest_group == DEST_DET) && (control_3.dest_index == 4'(k))),
+      .enable    (result_valid && (control_4.dest_group == DEST_DET) && (control_4.dest_index == 4'(k))),
       .scan_en   (scan_en),
       .gated_clk (gated)
     );
@@ -638,7 +731,7 @@ module lg_generator
     logic [35:0] value;
 
     always_ff @(posedge gated) begin
-      value <= {acc[ACC_BITS-1], result_magnitude[34:0]};
+      value <= {result_negative, result_magnitude[34:0]};
     end
 
     assign det[k] = value;
@@ -650,7 +743,7 @@ module lg_generator
   logic [1:0] capture_point;
 
   assign match_read = draw_valid;
-  assign match_addr = acc[23:16] & {8{draw_valid}};
+  assign match_addr = result_magnitude[23:16] & {8{draw_valid}};
 
   for (genvar k = 0; k < 4; k++) begin : g_index
     logic index_clk;
@@ -658,7 +751,7 @@ module lg_generator
 
     lg_clock_gate u_index_gate (
       .clk       (clk),
-      .enable    (draw_valid && (control_3.dest_index == 4'(k))),
+      .enable    (draw_valid && (control_4.dest_index == 4'(k))),
       .scan_en   (scan_en),
       .gated_clk (index_clk)
     );
@@ -667,7 +760,7 @@ module lg_generator
     logic [63:0] point_value;
 
     always_ff @(posedge index_clk) begin
-      index_value <= acc[23:16];
+      index_value <= result_magnitude[23:16];
     end
 
     assign index[k] = index_value;
@@ -695,7 +788,7 @@ module lg_generator
   end
 
   always_ff @(posedge pipe_clk) begin
-    capture_point <= control_3.dest_index[1:0];
+    capture_point <= control_4.dest_index[1:0];
   end
 
   // degenerate samples
@@ -710,35 +803,31 @@ module lg_generator
     if (cycle == 6'd0) begin
       write_degenerate <= degenerate;
       degenerate <= few_matches || repeated;
-    end else if (valid[3] && control_3.zero_check && (acc == '0)) begin
+    end else if (valid[4] && control_4.zero_check && (result_magnitude == '0)) begin
       degenerate <= 1'b1;
     end
   end
 
-  // stage 4: normalize each value on its own and store it
-  logic       store_valid;
-  logic [2:0] store_group;
-  logic [3:0] store_index;
-  logic       store_sign;
-  logic [ACC_BITS-1:0] store_magnitude;
-  logic [MANT_BITS-1:0] store_mantissa;
-  logic [5:0] store_shift;
-  logic [FLOAT_BITS-1:0] store_value;
+  // shift of each value on its own, registered ahead of the shifter
+  logic                 normal_sign;
+  logic [ACC_BITS-1:0]  normal_magnitude;
+  logic [5:0]           normal_shift;
+  logic                 store_valid;
+  logic [2:0]           store_group;
+  logic [3:0]           store_index;
+  logic                 store_sign;
+  logic [ACC_BITS-1:0]  store_magnitude;
+  logic [5:0]           store_shift;
 
-  always_ff @(posedge ctrl_clk) begin
-    if (rst) begin
-      store_valid <= 1'b0;
-    end else begin
-      store_valid <= (result_valid || den_valid)
-                  && (control_3.dest_group >= DEST_SOURCE) && (control_3.dest_group <= DEST_PRODUCT);
+  always_comb begin
+    normal_sign = result_negative;
+    normal_magnitude = result_magnitude;
+    if (den_valid) begin
+      normal_sign = det[0][35];
+      normal_magnitude = ACC_BITS'(det[0][34:0]) << 14;
+    end else if (control_4.row3) begin
+      normal_magnitude = result_magnitude << 14;
     end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    store_group <= control_3.dest_group;
-    store_index <= control_3.dest_index;
-    store_sign <= stage_sign;
-    store_magnitude <= stage_magnitude;
   end
 
   lg_normalize #(
@@ -746,12 +835,34 @@ module lg_generator
     .OUT_BITS   (MANT_BITS),
     .SHIFT_BITS (6)
   ) u_normalize (
-    .magnitude (store_magnitude),
-    .mantissa  (store_mantissa),
-    .shift     (store_shift)
+    .magnitude (normal_magnitude),
+    .mantissa  (),
+    .shift     (normal_shift)
   );
 
-  assign store_value = {store_sign, store_shift, store_mantissa};
+  always_ff @(posedge ctrl_clk) begin
+    if (rst) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= (result_valid || den_valid)
+                  && (control_4.dest_group >= DEST_SOURCE) && (control_4.dest_group <= DEST_PRODUCT);
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    store_group <= control_4.dest_group;
+    store_index <= control_4.dest_index;
+    store_sign <= normal_sign;
+    store_magnitude <= normal_magnitude;
+    store_shift <= normal_shift;
+  end
+
+  // shifter and store
+  logic [ACC_BITS-1:0]   store_shifted;
+  logic [FLOAT_BITS-1:0] store_value;
+
+  assign store_shifted = store_magnitude >> store_shift;
+  assign store_value = {store_sign, store_shift, store_shifted[MANT_BITS-1:0]};
 
   // shared exponents are the largest shift of each matrix
   function automatic logic [5:0] larger(input logic [5:0] a, input logic [5:0] b);
@@ -781,18 +892,32 @@ module lg_generator
     end
   end
 
-  // final mantissas of the previous hypothesis, converted in place
-  logic       convert;
-  logic [3:0] convert_index;
+  // final mantissas of the previous hypothesis, read and shifted, then negated and written back
+  logic        convert_read;
+  logic [3:0]  convert_index;
+  logic        convert_write;
+  logic [3:0]  convert_slot;
+  logic [17:0] convert_mantissa;
   logic [17:0] convert_value;
 
-  assign convert = write_period && (cycle >= 6'(CYCLE_CONVERT)) && (cycle < 6'(CYCLE_CONVERT + 9));
-  assign convert_index = 4'(cycle - 6'(CYCLE_CONVERT));
+  always_ff @(posedge ctrl_clk) begin
+    if (rst) begin
+      convert_read <= 1'b0;
+      convert_write <= 1'b0;
+    end else begin
+      convert_read <= write_period && (cycle >= 6'(CYCLE_CONVERT)) && (cycle < 6'(CYCLE_CONVERT + 9));
+      convert_write <= convert_read;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    convert_index <= 4'(cycle - 6'(CYCLE_CONVERT));
+    convert_slot <= convert_index;
+    convert_mantissa <= mantissa(product_m[convert_index], product_shift);
+  end
 
   always_comb begin
-    logic [17:0] value;
-    value = mantissa(product_m[convert_index], product_shift);
-    convert_value = value[17] ? -{1'b0, value[16:0]} : {1'b0, value[16:0]};
+    convert_value = convert_mantissa[17] ? -{1'b0, convert_mantissa[16:0]} : {1'b0, convert_mantissa[16:0]};
     if (write_degenerate) begin
       convert_value = '0;
     end
@@ -826,7 +951,7 @@ module lg_generator
       .gated_clk (adj_clk)
     );
 
-    assign product_convert = convert && (convert_index == 4'(k));
+    assign product_convert = convert_write && (convert_slot == 4'(k));
 
     lg_clock_gate u_product_gate (
       .clk       (clk),
@@ -863,8 +988,17 @@ module lg_generator
   end
 
   // hypothesis word
-  assign hyp_we = write_period && (cycle == 6'(CYCLE_WRITE));
-  assign hyp_addr = 6'(period - 7'd2);
+  always_ff @(posedge ctrl_clk) begin
+    if (rst) begin
+      hyp_we <= 1'b0;
+    end else begin
+      hyp_we <= write_period && (cycle == 6'(CYCLE_WRITE));
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    hyp_addr <= 6'(period - 7'd2);
+  end
 
   always_comb begin
     hyp_wdata = '0;

@@ -2,7 +2,7 @@ The generator (``lg_generator``) draws 64 samples of four matches each and
 turns every sample into a homography from the previous frame to the current
 one. Hypothesis h is written to word h of the hypothesis RAM, in order, with
 the degenerate flag set when the sample cannot define a map. The work is the
-same for every frame: 64 hypotheses of 63 cycles, whatever the match count.
+same for every frame: 64 hypotheses of 64 cycles, whatever the match count.
 
 Ports
 -----
@@ -157,7 +157,11 @@ One multiply-accumulate pass a cycle forms
 the :math:`a` operands are 18-bit and the :math:`b` operands 17-bit
 magnitudes, and a 35-bit cross product enters as a low and a high 18-bit
 chunk (:math:`j = 0, 1`). Operands are kept in sign and magnitude, so the
-signs only steer the accumulator.
+signs only steer the accumulator. A negative term is added inverted, and its
+ones are added as a short extra row.
+
+The schedule is decoded from the cycle counter one cycle before a pass enters
+the operand stage, and the decoded selects are registered.
 
 .. list-table:: Pipeline
    :header-rows: 1
@@ -167,15 +171,23 @@ signs only steer the accumulator.
    * - 0
      - operand selection, corner differences, mantissa read
    * - 1
-     - four 9 x 17 half products
+     - two 18 x 17 products, each reduced to a carry-save pair
    * - 2
-     - 54-bit accumulate of the four half products
+     - 54-bit carry-save accumulate of the products
    * - 3
-     - magnitude, zero test, cross products and sample indices stored, match read
+     - sum of the pair and its magnitude
    * - 4
-     - per-value normalization and store
+     - zero test, cross products and sample indices stored, match read,
+       shift of the value (leading-one search)
+   * - 5
+     - mantissa shifted and stored
 
-.. list-table:: Passes of one 63-cycle period (cycle of stage 0)
+The magnitude is taken without a second carry chain: the sum and the sum
+less one are formed side by side, and a negative sum is the inverse of the
+second. A stored value can be read by a pass decoded six cycles after its
+own.
+
+.. list-table:: Passes of one 64-cycle period (decode cycle)
    :header-rows: 1
 
    * - cycles
@@ -190,20 +202,26 @@ signs only steer the accumulator.
    * - 32 to 40
      - adjugate, one entry a pass
    * - 41 to 44
-     - four draws for the next hypothesis, match reads at cycles 44 to 47
-   * - 45 to 62
+     - four draws for the next hypothesis, match reads at cycles 46 to 49
+   * - 45
+     - none
+   * - 46 to 63
      - product, one entry in two passes
-   * - 4 to 12, 13
-     - conversion of the previous hypothesis, and its write
+   * - 6 to 14, 7 to 15
+     - conversion of the previous hypothesis (read and shift, then negate
+       and write back)
+   * - 16
+     - write of the previous hypothesis
 
-The gaps of the table are the pipeline depth: the adjugate starts after the
-last source entry is stored, and the product one cycle after the last
-adjugate entry is stored. The samples for hypothesis h+1 are read while
-hypothesis h is in its adjugate and product. After ``start`` the generator
-runs the draws and reads of hypothesis 0 (cycles 41 to 62 of a first
-period), then 64 computing periods, then the conversion and write of
-hypothesis 63. Hypothesis h is written 99 + 63h cycles after ``start`` and
-``busy`` is high for 4,068 cycles, within the 4,352-cycle slot.
+The adjugate can start as soon as the source entries are stored, and is
+placed after the destination quad. The product must wait six cycles after
+the last adjugate pass, which is the one idle cycle and the four draws. The
+samples for hypothesis h+1 are read while hypothesis h is in its product.
+After ``start`` the generator runs the draws and reads of hypothesis 0
+(cycles 41 to 63 of a first period), then 64 computing periods, then the
+conversion and write of hypothesis 63. Hypothesis h is written 104 + 64h
+cycles after ``start`` and ``busy`` is high for 4,136 cycles, within the
+4,352-cycle slot.
 
 Clock gating
 ------------
@@ -228,8 +246,13 @@ quad spans more raw units than :math:`2^{14}`.
 Size
 ----
 
-Synthesized alone with the ASAP7 RVT SS libraries (Yosys, ABC with a
-842 ps target), the generator is 13,366 cells and 1,817 um2 when full and half
-adders are mapped to adder cells as in the flow, or 12,413 cells without that
-step. Of these, 1,679 are flip-flops and 49 clock gates, and the
-multiply-accumulate unit (``lg_gen_mac``) is about 4,200 cells.
+Synthesized alone by ``scripts/unit_sta.sh`` (Yosys with Kogge-Stone adders
+and the flow's ABC speed script, ASAP7 LVT and RVT SS libraries), the
+generator is 14,131 cells and 1,905 um2, of which 2,022 are flip-flops and 49
+clock gates. The multiply-accumulate unit (``lg_gen_mac``) is about 5,900 of
+these cells. The same script reports 82 ps of setup slack at 842 ps, with
+25 ps uncertainty and a 5% late derate, an ideal clock and no wires.
+
+Matrix entries and corners are selected by one-hot registers, so a read is a
+shallow AND-OR with no index decode. One multiplier cannot replace the two,
+because 63 of the 64 cycles of a period carry a pass of two products.

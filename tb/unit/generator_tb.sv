@@ -3,9 +3,9 @@ module generator_tb;
   import lg_pkg::*;
 
   localparam int CASES = 11;
-  localparam int BUSY_CYCLES = 4068;
-  localparam int WRITE_SPACING = 63;
-  localparam int FIRST_WRITE = 99;
+  localparam int BUSY_CYCLES = 4136;
+  localparam int WRITE_SPACING = 64;
+  localparam int FIRST_WRITE = 104;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
