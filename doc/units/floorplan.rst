@@ -1,0 +1,235 @@
+The block is a rectangle of about 2:1 with its long side from west to east,
+in the order of the data flow. The script ``flow/floorplan.py`` reads the
+synthesized area of every unit, derives the sizes below, and writes the Tcl
+that places the macros and pins. The macros are found by their master and by
+the name of the ``lg_sram`` instance that holds them. The figures in this
+section are those of the first synthesis at ``LANES`` = 8 and move with the
+synthesized area.
+
+Core size
+---------
+
+The core is sized for 53% utilization of standard cells and macros together.
+With standard-cell area A\ :sub:`c` and macro area A\ :sub:`m`, the core area
+is (A\ :sub:`c` + A\ :sub:`m`) / 0.53, the height is the square root of half of
+it, rounded up to a whole number of row pairs (0.54 um), and the width is the
+rest, rounded up to the site width (0.054 um). The height is never less than
+the descriptor bank plus 14 um above and below it (112 um). A margin of
+2.16 um separates the core from the die edge, where the pins lie.
+
+.. list-table:: Core size at the first synthesis
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area A\ :sub:`c`
+     - 13,391 um\ :sup:`2`
+   * - macro area A\ :sub:`m` (from the LEF outlines)
+     - 8,547 um\ :sup:`2`
+   * - core area
+     - 41,391 um\ :sup:`2`
+   * - core height x width
+     - 144.18 x 287.12 um
+   * - die
+     - 148.50 x 291.44 um
+
+Columns
+-------
+
+The macros stand in columns from west to east. Each column's position
+follows from the one west of it, so the whole east part moves when the lane
+channel grows.
+
+.. list-table:: Columns, from the west edge of the core
+   :header-rows: 1
+
+   * - x (um)
+     - content
+     - width rule
+   * - 0 to 33.25
+     - ``u_desc_bank0``, flush with the west edge, centred vertically, MY
+       (pins east), with the west input registers in the 30 um strips above
+       and below it
+     - macro width
+   * - 33.25 to 79.00
+     - lane channel with the lanes, bank multiplexers and bank write
+       register
+     - channel rule below
+   * - 79.00 to 112.25
+     - ``u_desc_bank1``, centred vertically, R0 (pins west, into the channel)
+     - macro width
+   * - 112.25 to 128.68
+     - match writer column
+     - at least one pair of M9 straps between the halos (16.4 um)
+   * - 128.68 to 137.04
+     - ``u_coord_bank0`` flush with the north edge, ``u_coord_bank1`` flush
+       with the south edge, both MY (pins east)
+     - macro width
+   * - 137.04 to 155.09
+     - channel to the RAM column
+     - 14 um plus both halos
+   * - 155.09 to 188.34
+     - ``u_match_ram`` flush with the south edge, ``u_hyp_ram`` flush with the
+       north edge, both MY (pins east, toward the generator, scorer and
+       refit)
+     - macro width
+   * - 188.34 to 287.12
+     - generator, scorer and refit in data-flow order, APB under its pins,
+       east output registers at the east edge
+     - the rest of the core
+
+The lane channel holds the densest logic of the block between two 525-pin
+macro edges, so its width is computed for 55% local density over the full
+core height. Its content is the lane array and the top level's own logic
+(bank multiplexers and write register). At the first synthesis that is
+3,626 um\ :sup:`2`, and 3,626 / (0.55 x 144.18) gives 45.7 um.
+
+The match writer column separates bank 1 from the coordinate banks. The
+power grid generator cuts the M8 straps at every macro, and bank 1 with the
+coordinate banks beside it would otherwise divide the grid into a west and an
+east half. The column's rows therefore hold at least one whole pair of M9
+straps (10.8 um pitch, 1.6 um strap, 2 um halo on each side).
+
+Keep-outs
+---------
+
+Every macro is flush with a core edge or at least 14 um from it, so no short
+row is left without a tap cell. Two macros either abut or leave at least
+14 um between them. Rows are cut 2 um around every macro, which is also the
+halo of the macro power grid.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - placement
+   * - west
+     - ``desc_*`` (292)
+     - M6
+     - spread over the whole edge, on M6 because it crosses
+       ``u_desc_bank0``, which obstructs M1 to M4 only
+   * - east
+     - ``xfm_*`` (67)
+     - M4
+     - centred, 0.48 um apart
+   * - north
+     - ``apb_*`` except the clock and reset (88)
+     - M5
+     - centred over the logic east of ``u_hyp_ram``, 0.48 um apart or closer
+       where the edge is short
+   * - south
+     - clocks, resets, ``scan_*`` (38)
+     - M5
+     - centred on the middle of the edge, clocks in the middle, outside the
+       flush macros
+
+Layers and power grid
+---------------------
+
+Signals use M2 to M7. The supplies use M1 and M2 rails along the rows, M8
+straps from west to east and M9 straps from south to north, and via stacks
+between them, so M3 to M7 carry only the stacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width, spacing, pitch (um)
+   * - M1, M2
+     - rails on the row boundaries
+     - 0.018, rows of 0.27
+   * - M8
+     - straps midway between two rails
+     - 0.08, 2.35, 10.8
+   * - M9
+     - straps, block pins on the die edge
+     - 1.6, 2.4, 10.8
+
+An M8 strap over a rail would block the via stacks of the other supply's
+rails beneath it, so the M8 straps are narrow and lie between rails. The
+macros' M4 supply pins meet the M9 straps through stacks. The grid is fed at
+the bump sites given in the integration notes.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output delay
+     - share of the period
+   * - west (``desc_*``)
+     - ``core_clk``
+     - 337 ps
+     - 40% of 842 ps
+   * - east (``xfm_*``), across a channel
+     - ``core_clk``
+     - 421 ps
+     - 50% of 842 ps
+   * - APB
+     - ``apb_clk``
+     - 4.5 ns
+     - 45% of 10 ns
+   * - south (``scan_*``)
+     - ``core_clk``, ``apb_clk`` for chain 15
+     - 337 ps, 4.0 ns
+     - 40%
+   * - every port in shift
+     - 10 ns clocks
+     - 4.0 ns (APB 4.5 ns)
+     - 40%
+
+The minimum delay of every port is 0. Input ports are driven by a
+``BUFx4_ASAP7_75t_R``, and the outputs carry 4 fF (west), 20 fF (east) and
+10 fF (APB and scan). The resets have no input delay. Their assertion is
+bounded instead, to one ``core_clk`` period into the ``core_clk`` registers
+and to one ``apb_clk`` period into the ``apb_clk`` registers. The APB bridge
+crossings are bounded to one ``core_clk`` period in both directions.
+
+Setup budget
+------------
+
+.. list-table:: A register-to-register path at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 842
+   * - setup uncertainty
+     - -25
+   * - 5% late derate on a path of about 780 ps
+     - -37
+   * - scan flop clock to output and setup
+     - about -80
+   * - logic and wire
+     - about 700
+
+About 700 ps of logic and wire is 20 to 25 gate levels at SS. A path that
+starts at an SRAM begins with 218 ps of clock to output, derated by 10% to
+240 ps, and one that ends at an SRAM needs 55 ps of setup, so those paths get
+one register stage on each side of the macro. These SRAM figures rest on a
+typical-only Liberty view and are estimates.
+
+Checks
+------
+
+After every placement, ``scripts/check_floorplan.py`` holds the placed design
+and the flow settings to the rules of this section (utilization, outline,
+macro orientation and keep-outs, channel width, pin edges, layers and scan
+chains), and ``scripts/check_place.tcl`` fails on an unconstrained endpoint, a
+constraint that matches nothing, a macro that is not legally placed or a
+supply that is not connected. The case ``tests/cases/floorplan/crossed_bank.json``
+moves and turns a bank, lifts the match RAM off its edge, moves a west pin to
+the north and raises the top routing layer, and the floorplan check must fail
+on it.

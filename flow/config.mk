@@ -1,0 +1,61 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export DESIGN_NAME = lucerne_gme
+export PLATFORM = asap7
+export NUM_CORES ?= 8
+
+# sources
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/lg_pkg.sv $(filter-out %/lg_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lucerne_gme_func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
+
+# macros
+SRAMS = fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# synthesis
+# the first Vt named gives the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+
+# only the units keep their hierarchy, by name in flow/synth_keep.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000
+export SYNTH_UNITS = lg_lane_array lg_lane lg_match_writer lg_generator lg_scorer lg_refit lg_frame_ctrl lg_west_port lg_east_port lg_apb_bridge lg_regs
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
+
+# The stock adder map and the default mapping leave arithmetic too slow for 842 ps at this size. The ABC
+# speed script still runs after synthesis.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

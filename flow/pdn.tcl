@@ -1,0 +1,27 @@
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M8 runs parallel to the rails, so each strap lies midway between two rails. Over a rail it would block the
+# via stacks of the other supply, and pdngen leaves such rails unconnected (PDN-0179).
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.35 -pitch 10.8 -offset 4.955 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 10.8 -offset 3.0 -extend_to_boundary
+
+# The rails reach M9 by via stacks, so M3 to M7 keep their tracks. The cut pitches keep the V6 and V8 arrays at
+# the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macros
+# the SRAMs' M4 supply pins run west to east and meet the M9 straps through stacks
+define_pdn_grid -name sram -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} \
+  -cells {fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.34 0.08}

@@ -1,0 +1,2 @@
+# buffers from repair and placement join the supplies
+global_connect

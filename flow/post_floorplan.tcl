@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/scan.tcl
+scan_replace

@@ -1,0 +1,3 @@
+source $::env(PROJECT_ROOT)/flow/scan.tcl
+scan_stitch
+estimate_parasitics -placement

@@ -1,0 +1,161 @@
+set ::scan_chains 16
+
+# Every DFFHQN becomes the SDFH of its drive and Vt. The reset synchronizers' flops have an asynchronous
+# clear, which no scan flop has, so they stay. Until the chains are stitched, each SI is tied to its own QN.
+proc scan_replace {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set count 0
+
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach term {CLK D QN} {
+      dict set nets $term [[$inst findITerm $term] getNet]
+    }
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block $master $name]
+    dict for {term net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $term] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    [$scan findITerm SI] connect [dict get $nets QN]
+    incr count
+  }
+  utl::info FLW 910 "scan: $count flops replaced by SDFH"
+}
+
+# Chains are cut from the scan flops in location order: chains 0 to 14 take the core_clk flops in strips
+# from west to east, chain 15 the apb_clk flops. Each strip runs north on its west half and back south on
+# its east half, so both of its ends lie near the south edge.
+proc scan_stitch {} {
+  set block [ord::get_db_block]
+  set apb {}
+  foreach cell [all_registers -clock apb_clk -cells] {
+    dict set apb [[sta::sta_to_db_inst $cell] getName] 1
+  }
+
+  # flops by domain
+  set core_flops {}
+  set apb_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set entry [list $x $y $inst]
+    if {[dict exists $apb [$inst getName]]} {
+      lappend apb_flops $entry
+    } else {
+      lappend core_flops $entry
+    }
+  }
+
+  # strips
+  set chains {}
+  set core_flops [lsort -integer -index 0 $core_flops]
+  set total [llength $core_flops]
+  set strips [expr {$::scan_chains - 1}]
+  for {set k 0} {$k < $strips} {incr k} {
+    set first [expr {$k * $total / $strips}]
+    set last [expr {($k + 1) * $total / $strips - 1}]
+    lappend chains [scan_order [lrange $core_flops $first $last]]
+  }
+  lappend chains [scan_order [lsort -integer -index 0 $apb_flops]]
+
+  for {set k 0} {$k < $::scan_chains} {incr k} {
+    scan_connect $k [lindex $chains $k]
+  }
+}
+
+# north along the west half, south along the east half
+proc scan_order {flops} {
+  set half [expr {[llength $flops] / 2}]
+  set west [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
+  set order {}
+  foreach entry [concat $west $east] {
+    lappend order [lindex $entry 2]
+  }
+
+  # a chain must not end on a synchronizer's first stage, which would make the scan output a crossing
+  set last [lindex $order end]
+  if {[llength $order] > 1 && [regexp {sync.*stage\[0\]} [$last getName]]} {
+    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+  return $order
+}
+
+proc scan_connect {chain flops} {
+  set block [ord::get_db_block]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+
+  # head: the scan input, through its port buffer if there is one
+  set previous [scan_port_net $input]
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # tail: the port, or the input of its port buffer, moves to the last QN
+  set port_net [$output getNet]
+  set driver [scan_net_driver $port_net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    set stale [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    scan_remove_dead $stale
+  } else {
+    $output disconnect
+    $output connect $previous
+    scan_remove_dead $port_net
+  }
+  utl::info FLW 911 "scan: chain $chain has [llength $flops] flops"
+}
+
+proc scan_port_net {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the tie that held a scan output low loses its last load
+proc scan_remove_dead {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} return
+  if {$driver ne "NULL"} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  odb::dbNet_destroy $net
+}
