@@ -1,3 +1,31 @@
+PYTHON ?= python3
+UNITS := $(basename $(notdir $(wildcard tb/unit/*.f)))
+
+.PHONY: test ci-function ci-place model-test unit-test cases signoff-function signoff-early
+
+# the test command that CI runs: the function checks and the flow through global placement side by side,
+# then the early sign-off run on the placed database
+test:
+	$(MAKE) -j2 ci-function ci-place
+	$(MAKE) signoff-early
+
+ci-function: model-test unit-test signoff-function
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+unit-test:
+	@set -e; for unit in $(UNITS); do \
+		scripts/unit_test.sh $$unit > build/unit-$$unit.log 2>&1 || { tail -20 build/unit-$$unit.log; echo "unit $$unit: FAIL"; exit 1; }; \
+		echo "unit $$unit: PASS"; \
+	done
+
+cases:
+	$(PYTHON) -m model.cases_bench
+
+signoff-function:
+	signoff run signoff/lucerne_gme.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+
 FLOW_HOME ?= /opt/orfs/flow
 WORK = build/flow
 LOGS = $(WORK)/logs/asap7/lucerne_gme/base
@@ -9,7 +37,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-case check-place clean-flow
+.PHONY: synth floorplan place global-place check-floorplan check-floorplan-case check-place clean-flow
 
 synth:
 	$(ORFS) synth
@@ -24,7 +52,22 @@ place: floorplan
 	$(ORFS) do-place
 	$(MAKE) check-place check-floorplan
 
-FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
+# CI stops after global placement
+GP_ODB = $(RESULTS)/3_3_place_gp.odb
+
+global-place: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-place: global-place
+	$(MAKE) check-place CHECK_ODB=$(CURDIR)/$(GP_ODB)
+	$(MAKE) check-floorplan PLACED_ODB=$(GP_ODB)
+	$(MAKE) check-floorplan-case PLACED_ODB=$(GP_ODB)
+
+signoff-early:
+	signoff run signoff/lucerne_gme.toml --early $(GP_ODB) --out build/signoff/early
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) \
 	--plan $(WORK)/floorplan/floorplan.json --stat $(REPORTS)/synth_stat.txt --config flow/config.mk \
 	--limits signoff/lucerne_gme.limits.toml
 
@@ -39,7 +82,7 @@ check-floorplan-case:
 check-place:
 	for mode in func shift; do \
 		$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
-			CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/lucerne_gme_$$mode.sdc run > /dev/null; \
+			CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/lucerne_gme_$$mode.sdc $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)) run > /dev/null; \
 		grep "^check_place: " $(LOGS)/check_place_$$mode.log; \
 		grep -q "^check_place: $$mode: PASS" $(LOGS)/check_place_$$mode.log || exit 1; \
 	done

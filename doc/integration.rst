@@ -145,6 +145,57 @@ Warp engine
 ===========
 
 The east port presents each transform as four 64-bit beats, the first exactly
-65,536 ``core_clk`` cycles after the frame's end beat. Its output delay budget
-is 421 ps against ``core_clk``, which leaves half the period for the channel
-and the warp engine's input register.
+65,536 ``core_clk`` cycles after the frame's end beat, whatever the frame
+held. Its output delay budget is 421 ps against ``core_clk``, which leaves
+half the period for the channel and the warp engine's input register. The bit
+layout of the 256-bit transform word is given in the interface
+specification.
+
+The transform maps a position of the previous frame to the matching position
+of the current frame. Positions are in raw Q12.4 units (1/16 pixel), taken
+relative to the centre registers ``CENTRE_X`` and ``CENTRE_Y`` that were in
+force at the frame's end beat. For a previous-frame position (X, Y) in raw
+units:
+
+.. math::
+
+   x = X - C_x, \quad y = Y - C_y
+
+.. math::
+
+   X' = h_0 x + h_1 y + 2^{14} h_2, \quad
+   Y' = h_3 x + h_4 y + 2^{14} h_5, \quad
+   W' = h_6 x + h_7 y + 2^{14} h_8
+
+.. math::
+
+   U = C_x + 2^{14} X' / W', \qquad V = C_y + 2^{14} Y' / W'
+
+with :math:`h_k = m_k 2^{e}` from the 24-bit mantissas :math:`m_k` and the
+shared exponent :math:`e`. The exponent cancels in both quotients, so a warp
+engine that only applies the map can use the mantissas directly. Integer
+evaluation needs 24 x 17-bit products and 2^14 x 24-bit terms, about 44 bits
+before the division. A warp engine that resamples the current frame onto the
+previous frame's grid needs the inverse map, which is the adjugate of the
+3 x 3 matrix in the same units.
+
+.. list-table:: Transform status
+   :header-rows: 1
+
+   * - status
+     - meaning
+     - suggested use
+   * - 0, estimate
+     - least-squares refit over the inliers of the best hypothesis
+     - apply
+   * - 1, fallback
+     - the best hypothesis itself, because the refit had fewer than four
+       inliers or a singular system
+     - apply, or smooth with the previous frames
+   * - 2, no estimate
+     - identity; no previous frame, no matches, or every hypothesis
+       degenerate
+     - keep the previous correction
+
+The word also carries the inlier count of the chosen hypothesis and the
+frame number, which the warp engine can use to weight or discard an estimate.

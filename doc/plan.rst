@@ -27,27 +27,39 @@ Units and sizes
    * - unit
      - modules
      - estimate (cells)
+     - first synthesis, 8 lanes
    * - banks and control
      - ``lg_frame_ctrl``, ``lg_west_port``, ``lg_east_port``, ``lg_sram``
      - 5,000
+     - 4,279
    * - Hamming array and match writer
-     - ``lg_lane_array``, ``lg_lane``, ``lg_match_writer``
+     - ``lg_lane_array``, ``lg_lane``, ``lg_popcount``, ``lg_match_writer``
      - 14,000 at 8 lanes
+     - 22,593
    * - generator
-     - ``lg_generator`` and its submodules
+     - ``lg_generator``, ``lg_gen_mac``, ``lg_lfsr``, ``lg_normalize``
      - 7,000
+     - 15,384
    * - scorer
-     - ``lg_scorer`` and its submodules
+     - ``lg_scorer``, ``lg_projector``, ``lg_rank``, ``lg_booth_encode``,
+       ``lg_booth_rows``, ``lg_csa_tree``
      - 14,000
+     - 24,656
    * - refit
-     - ``lg_refit`` and its submodules
+     - ``lg_refit`` and its ``lg_refit_*`` submodules
      - 9,000
+     - 25,235
    * - APB
      - ``lg_apb_bridge``, ``lg_regs``
      - 1,000
+     - 2,987
 
-The parameter ``LANES`` sets the number of Hamming lanes. The default is 8 and
-the accepted range is 6 to 12. Every other size follows from it.
+The parameter ``LANES`` sets the number of Hamming lanes, within 6 to 12.
+Every other size follows from it. The first synthesis came to 95,134 cells at
+eight lanes, because the pipelined multipliers of the generator, scorer and
+refit are two to three times their estimates. A lane costs about 2,700 cells,
+so the default is 6 lanes, the count nearest the planned 50,000 cells. The
+trial synthesis record in ``runs/`` gives the figures.
 
 Memories
 ========

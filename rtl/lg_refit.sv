@@ -371,8 +371,8 @@ module lg_refit (
   assign inlier = inlier_mask[slot];
   assign slot_active = inlier | (slot == 8'd0);
 
-  // match reads, one per active slot
-  assign match_read = state == MOMENT && step == 6'd0 && slot_active;
+  // match reads, one per slot; the mask lookup stays off the RAM address path
+  assign match_read = state == MOMENT && step == 6'd0;
   assign match_addr = slot;
 
   // column seeks

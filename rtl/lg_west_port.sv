@@ -1,6 +1,7 @@
 module lg_west_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // port
@@ -47,7 +48,7 @@ module lg_west_port (
   logic         write_clk;
 
   // ready from a flop, low at once when the reset asserts
-  assign desc_ready = ready_q & !rst;
+  assign desc_ready = ready_q & !port_rst;
   assign handshake = desc_valid & desc_ready;
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 module lucerne_gme #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // south: clocks, resets, scan
   input  logic         core_clk,
@@ -43,6 +43,7 @@ module lucerne_gme #(
   assign scan_out = '0;
 
   logic         rst;
+  logic         port_rst;
   logic         apb_rst;
   logic         core_rst_apb;
 
@@ -162,6 +163,14 @@ module lucerne_gme #(
     .rst       (rst)
   );
 
+  // a second copy gates the west and east handshakes, so they stay off the wide reset tree
+  lg_reset_sync u_core_port_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst       (port_rst)
+  );
+
   lg_reset_sync u_core_reset_apb_sync (
     .clk       (apb_clk),
     .rst_n     (core_rst_n),
@@ -180,6 +189,7 @@ module lucerne_gme #(
   lg_west_port u_west_port (
     .clk             (core_clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
@@ -203,6 +213,7 @@ module lucerne_gme #(
   lg_east_port u_east_port (
     .clk       (core_clk),
     .rst       (rst),
+    .port_rst  (port_rst),
     .scan_en   (scan_en),
     .load      (xfm_load),
     .transform (transform),

@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set database $::env(RESULTS_DIR)/3_place.odb
+if {[info exists ::env(CHECK_ODB)]} {
+  set database $::env(CHECK_ODB)
+}
+read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 set mode $::env(CHECK_MODE)
 set sdc $::env(CHECK_SDC)

@@ -38,7 +38,7 @@ the frame the timer holds k, and it stops after cycle 65,535. Every event
 below is a flip-flop set from a comparison of the timer with a constant, so it
 is high for exactly one cycle.
 
-.. list-table:: Events of a frame (LANES = 8)
+.. list-table:: Events of a frame (LANES = 6)
    :header-rows: 1
 
    * - cycle
@@ -47,14 +47,14 @@ is high for exactly one cycle.
      - ``match_start`` to the Hamming array and the match writer; configuration
        snapshot, ``FRAME_COUNT`` and ``FEATURES`` updated; current count
        latched
-   * - 1 + match_slot = 8,449
+   * - 1 + match_slot = 11,265
      - ``gen_start``; bank roles swap, previous count := current count;
        Hamming array and match writer must be idle
-   * - 8,449 + 4,352 = 12,801
+   * - 11,265 + 4,352 = 15,617
      - ``score_start``; generator must be idle
-   * - 12,801 + 5,120 = 17,921
+   * - 15,617 + 5,120 = 20,737
      - ``refit_start``; scorer must be idle
-   * - 17,921 + 12,800 = 30,721
+   * - 20,737 + 12,800 = 33,537
      - refit must be idle
    * - 65,532
      - hypothesis RAM read at the winner's index
@@ -73,7 +73,7 @@ Bank roles and memory access
 ----------------------------
 
 The register ``current_bank`` selects the pair that receives the next frame.
-It is 0 after a core reset and toggles at edge 8,449 (at LANES = 8) of every
+It is 0 after a core reset and toggles at edge 11,265 (at LANES = 6) of every
 frame, so the bank just matched as queries becomes the previous bank. The
 previous count is 0 after a core reset, which makes the first frame give no
 matches.

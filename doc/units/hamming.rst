@@ -5,7 +5,7 @@ writer (``lg_match_writer``) applies the ratio test to each result and writes
 the passing pairs to the match RAM. Both start on the same ``start`` pulse and
 run for a fixed number of cycles whatever the feature counts.
 
-The array has ``LANES`` lanes (default 8, accepted range 6 to 12). The queries
+The array has ``LANES`` lanes (default 6, accepted range 6 to 12). The queries
 are divided into G = ceil(256 / ``LANES``) groups. In group g, lane k holds
 query k·G + g, so the queries are assigned lane-major and a frame with few
 features leaves the upper lanes idle for the whole frame. For each group the
