@@ -3,6 +3,7 @@
   "files": [
     "rtl/lg_pkg.sv",
     "rtl/lg_apb_bridge.sv",
+    "rtl/lg_booth_encode.sv",
     "rtl/lg_booth_rows.sv",
     "rtl/lg_clock_gate.sv",
     "rtl/lg_csa_tree.sv",

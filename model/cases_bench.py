@@ -17,6 +17,7 @@ OUT = ROOT / "tests" / "cases" / "bench"
 
 # the testbench keeps the top's default lane count
 LANES = int(re.search(r"parameter int LANES = (\d+)", (ROOT / "rtl" / "lucerne_gme.sv").read_text())[1])
+GROUPS = -(-256 // LANES)
 XFM_LATENCY = 65536
 MAGIC = 0x4C474245
 
@@ -134,11 +135,18 @@ class Scene:
             descriptor ^= 1 << bit
         return descriptor
 
-    def move(self, features, homography, flips=8, outliers=0, new=0, shuffle=True, bounds=(WIDTH, HEIGHT)):
-        """The features seen again after the motion, some misplaced, plus new ones."""
+    def move(self, features, homography, flips=8, outliers=0, new=0, shuffle=True, bounds=(WIDTH, HEIGHT), noise=0):
+        """The features seen again after the motion, some misplaced, plus new ones.
+
+        With noise, every position moves by up to that many raw units on each axis, so that the
+        residuals spread around a threshold of about the same size.
+        """
         moved = []
         for descriptor, x, y in features:
             u, v = homography.apply(x, y)
+            if noise:
+                u += self.rng.randint(-noise, noise)
+                v += self.rng.randint(-noise, noise)
             if inside(u, v, bounds):
                 moved.append((self.flip(descriptor, flips), u, v))
         for i in self.rng.sample(range(len(moved)), outliers):
@@ -147,6 +155,80 @@ class Scene:
         if shuffle:
             self.rng.shuffle(moved)
         return moved
+
+
+class BoundaryPairs:
+    """Queries whose best and second distances sit on either side of 16 best < ratio second.
+
+    Each query has a reference B at the best distance and, at a lower index, a reference A at the
+    second distance, so the second distance is the old best when B replaces A. Every lane gets
+    queries that fail by the smallest step (equality included) and queries that pass by it, and
+    their second distances s and 63 - s set and clear each of the low six bits.
+    """
+
+    def __init__(self, scene, size, ratio, rounds=4, margin=800):
+        self.scene = scene
+        lanes = min(LANES, (min(size, 256) - rounds) // GROUPS + 1)
+        self.lanes = lanes
+        self.references = []
+        self.queries = []
+        rng = scene.rng
+        seconds = [rng.randrange(8, 56) for _ in range(lanes * rounds // 2)]
+        for k in range(lanes * rounds):
+            lane, turn = k % lanes, k // lanes
+            second = seconds[lane + lanes * (turn // 2)]
+            if turn & 1:
+                second = 63 - second
+            best = -(-ratio * second // 16)
+            if turn & 2:
+                best -= 1
+            assert 0 < best < second
+            b = scene.descriptor()
+            query = b
+            for bit in rng.sample(range(256), best):
+                query ^= 1 << bit
+            a = query
+            for bit in rng.sample(range(256), second):
+                a ^= 1 << bit
+            self.references.append(((a, *scene.point()), (b, *scene.point(margin))))
+            self.queries.append(query)
+
+    def previous(self, features):
+        """The previous frame: features with every pair inserted, A ahead of B."""
+        rng = self.scene.rng
+        total = len(features) + 2 * len(self.references)
+        slots = [None] * total
+        places = rng.sample(range(total), 2 * len(self.references))
+        for k, (a, b) in enumerate(self.references):
+            first, second = sorted(places[2 * k: 2 * k + 2])
+            slots[first] = a
+            slots[second] = b
+        rest = iter(features)
+        return [slot if slot is not None else next(rest) for slot in slots]
+
+    def current(self, features, homography, noise=0):
+        """The current frame: each query at B's moved position, spread over every lane."""
+        rng = self.scene.rng
+        frame = list(features)
+        total = min(len(frame) + len(self.queries), 256)
+        assert (self.lanes - 1) * GROUPS + len(self.queries) // self.lanes <= total
+        taken = set()
+        placed = []
+        for k, (query, (_, b)) in enumerate(zip(self.queries, self.references)):
+            lane = k % self.lanes
+            while True:
+                index = lane * GROUPS + rng.randrange(GROUPS)
+                if index < total and index not in taken:
+                    break
+            taken.add(index)
+            u, v = homography.apply(b[1], b[2])
+            if noise:
+                u += rng.randint(-noise, noise)
+                v += rng.randint(-noise, noise)
+            placed.append((index, (query, u, v)))
+        for index, feature in sorted(placed):
+            frame.insert(index, feature)
+        return frame
 
 
 def field(value, width):
@@ -335,20 +417,34 @@ def run_frames():
     scene = run.scene
 
     # bank 0, bank 1, then bank 0 and the match RAM written over with new content
-    first = scene.random_features(255, margin=600)
+    pairs = BoundaryPairs(scene, 200, 13)
+    base = scene.random_features(255 - 2 * len(pairs.queries), margin=600)
+    first = pairs.previous(base)
     run.frame(first, label="255 features")
     run.wait_transform()
     run.check_results()
 
-    second = scene.move(first, Homography(angle=1.0, shift=(12, -7), perspective=(0.01, 0.005)), outliers=15)
-    second = second[:170] + scene.random_features(30)
-    run.frame(second, label="200 features")
+    # threshold 1 and the centre in a corner, so centred coordinates are large
+    run.write(INLIER_T, 1)
+    run.write(CENTRE_X, 0)
+    run.write(CENTRE_Y, 65535)
+    motion = Homography(angle=1.0, shift=(12, -7), perspective=(0.01, 0.005))
+    second = scene.move(base, motion, outliers=15, noise=1)
+    later = BoundaryPairs(scene, 257, 13)
+    second = later.previous(second[:132])
+    second = pairs.current(second, motion, noise=1)
+    run.frame(second, label="200 features, threshold 1, corner centre")
     run.wait_transform()
     run.check_results()
 
-    third = scene.move(second, Homography(angle=-2.0, scale=1.01, shift=(-20, 15)), outliers=10)
-    third = third[:180] + scene.random_features(77)
-    word = run.frame(third, label="257 features")
+    # residuals spread about a threshold of 24
+    run.write(INLIER_T, 24)
+    run.write(CENTRE_X, CENTRE[0])
+    run.write(CENTRE_Y, CENTRE[1])
+    motion = Homography(angle=-2.0, scale=1.01, shift=(-20, 15))
+    third = scene.move(second, motion, outliers=10, noise=30)
+    third = later.current(third[:156] + scene.random_features(77), motion, noise=30)
+    word = run.frame(third, label="257 features, threshold 24")
     run.wait_transform()
     run.check_results()
     run.write(CTRL, 1)
@@ -427,16 +523,20 @@ def run_west():
     # feature beat with no open frame, a frame with gaps, random stalls on the east port
     stray = scene.random_features(1)[0]
     run.beat(0, 0, *stray)
-    first = scene.random_features(180, margin=600)
+    first = scene.random_features(240, margin=600)
     run.features(first, gaps=3)
     run.end_beat(sof=1, gap=2)
-    run.expect("gaps", 180)
+    run.expect("gaps", 240)
     run.xfm_ready(1, 50, 0x1234)
+
+    # positions spread about the threshold, so the hypotheses' scores differ in every block
+    run.write(INLIER_T, 16)
 
     # the next frame waits on the closed west port; a start beat inside it restarts it
     discarded = scene.random_features(60)
     run.features(discarded)
-    second = scene.move(first, Homography(angle=-1.2, shift=(3, 11), perspective=(0.005, 0.005)), outliers=12)
+    motion = Homography(angle=-1.2, shift=(3, 11), perspective=(0.005, 0.005))
+    second = scene.move(first, motion, outliers=20, noise=24)
     second += scene.random_features(260 - len(second))
     run.features(second, gaps=1)
     run.end_beat()
@@ -498,16 +598,18 @@ def run_apb():
     run.write(SEED, 0x6A09E667)
     run.write(RATIO, 13)
     run.write(DIST_LIMIT, 64)
-    run.write(INLIER_T, 40)
+    run.write(INLIER_T, 1)
     run.check_config()
-    first = scene.random_features(150, margin=800)
+    pairs = BoundaryPairs(scene, 150, 13)
+    base = scene.random_features(150 - 2 * len(pairs.queries), margin=800)
+    first = pairs.previous(base)
     run.frame(first, label="150 features")
     run.wait_transform()
     run.check_results()
 
     # a write in flight when the APB reset falls, mid-frame
     motion = Homography(angle=2.0, shift=(-4, 6), perspective=(0.01, -0.006))
-    second = scene.move(first, motion, outliers=10, new=20)
+    second = pairs.current(scene.move(base, motion, outliers=10, new=20), motion)
     run.features(second[:60])
     run.write_apb_reset(SEED, 0xA54FF53A, 12000)
     run.features(second[60:100], sof=False)
@@ -580,13 +682,16 @@ def run_resets():
     run.core_reset(hold=2, after=27000, offset_ps=100)
     run.check_results()
 
-    third = scene.move(second, Homography(angle=-0.5, shift=(2, -8)), outliers=5, new=10)
+    pairs = BoundaryPairs(scene, 150, 13)
+    base = scene.move(second, Homography(angle=-0.5, shift=(2, -8)), outliers=5, new=10)[:120]
+    third = pairs.previous(base)
     run.frame(third, label="first after refit reset")
     run.wait_transform()
     run.check_results()
 
     # registers read while the transform waits on the east port, then a reset before its first beat's edge
-    fourth = scene.move(third, Homography(angle=1.5, shift=(-7, 3), perspective=(-0.004, 0.006)), outliers=12)
+    motion = Homography(angle=1.5, shift=(-7, 3), perspective=(-0.004, 0.006))
+    fourth = pairs.current(scene.move(base, motion, outliers=12), motion)
     run.xfm_ready(2, 3000)
     word = run.frame(fourth, label="second after refit reset")
     run.wait_cycles(XFM_LATENCY + 20)
