@@ -37,7 +37,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place global-place check-floorplan check-floorplan-case check-place clean-flow
+.PHONY: synth floorplan place global-place ci-place check-place-case check-floorplan check-floorplan-case check-place clean-flow
 
 synth:
 	$(ORFS) synth
@@ -60,6 +60,7 @@ global-place: floorplan
 
 ci-place: global-place
 	$(MAKE) check-place CHECK_ODB=$(CURDIR)/$(GP_ODB)
+	$(MAKE) check-place-case CHECK_ODB=$(CURDIR)/$(GP_ODB)
 	$(MAKE) check-floorplan PLACED_ODB=$(GP_ODB)
 	$(MAKE) check-floorplan-case PLACED_ODB=$(GP_ODB)
 
@@ -86,6 +87,21 @@ check-place:
 		grep "^check_place: " $(LOGS)/check_place_$$mode.log; \
 		grep -q "^check_place: $$mode: PASS" $(LOGS)/check_place_$$mode.log || exit 1; \
 	done
+
+# a constraint that matches nothing must fail the placement check
+check-place-case:
+	mkdir -p build/cases
+	cat constraints/lucerne_gme_func.sdc tests/cases/check_place/unmatched_port.sdc > build/cases/unmatched_port.sdc
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_case \
+		CHECK_MODE=func CHECK_SDC=$(CURDIR)/build/cases/unmatched_port.sdc $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)) run > /dev/null || true
+	grep "^check_place: " $(LOGS)/check_place_case.log
+	grep -q "^check_place: FAIL .*desc_readyy matches nothing" $(LOGS)/check_place_case.log
+	! grep -q "^check_place: func: PASS" $(LOGS)/check_place_case.log
+
+# failing endpoints of the placed design by unit
+triage:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/endpoints.tcl RUN_LOG_NAME_STEM=endpoints run > /dev/null
+	python3 scripts/timing_triage.py $(REPORTS)/triage/endpoints.txt
 
 clean-flow:
 	rm -rf $(WORK)

@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+One row a flow run, newest last. Timing is at the slow corner with ideal
+clocks, 5% derates and 25 ps of setup uncertainty, as the flow reports it
+after placement; sign-off has not timed any of these databases. Area is
+standard-cell area from the synthesis report. Hold, overflow and DRC count
+are not reported before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lanes
+     - stage reached
+     - cells
+     - cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - record
+   * - 1
+     - a7fe02c with the scorer of 99494ef from the working tree
+     - 8
+     - detailed placement
+     - 95,134
+     - 13,391
+     - -47.2
+     - -3,112
+     - not run
+     - 0.195 (global placement)
+     - not run
+     - ``trial-synthesis.rst``, ``placement-first.rst``
+   * - 2
+     - 52e312e
+     - 6
+     - detailed placement
+     - 89,036
+     - 12,291
+     - -68.8
+     - -5,260
+     - not run
+     - 0.194 (global placement)
+     - not run
+     - ``placement-six-lanes.rst``
