@@ -46,7 +46,7 @@ test does not pass yet or does not exist yet, and the reason is given.
        never an inlier; degenerate hypotheses rank last; a pivot below
        :math:`2^{-24}` of the largest diagonal counts as zero.
      - Generator and scorer unit tests, the refit unit test with a singular
-       system, and bench run ``test=degenerate``.
+       system, and bench run ``test=degenerate`` (seed 0, every match on one line).
    * - R4
      - An APB reset held across an end beat leaves a snapshot handshake
        unanswered, and the seed is loaded before the snapshot arrives.
@@ -60,65 +60,74 @@ test does not pass yet or does not exist yet, and the reason is given.
      - medium
      - A valid bit travels with the reference and each stage's gate follows
        it.
-     - Lane-array unit test with 200 and 128 features.
+     - Lane-array unit test (``scripts/unit_test.sh lane_array``) with 200
+       and 128 features at 6, 8 and 12 lanes; it also counts every gated
+       clock's edges.
    * - R6
      - Marking streams inliers faster than the refit can take them, with no
        storage left.
      - medium
      - Marking writes a 256-bit inlier mask; the refit re-reads the match RAM
        in its own phase.
-     - Bench run ``test=worst`` (every match an inlier) and the refit unit
-       test.
+     - Bench run ``test=workload`` (256 features in both frames, every
+       match an inlier) and the refit unit test.
    * - R7
      - A 43 um lane channel holds 57 to 65% of cells beside two 525-pin macro
        edges.
      - medium
      - The floorplan script sizes the channel from the synthesized lane-array
        area for about 55% local density.
-     - Floorplan check in CI (``scripts/check_floorplan.py``) and the first
-       placement record in ``runs/``.
+     - Floorplan check in CI (``scripts/check_floorplan.py``) and the
+       placement records in ``runs/`` (channel density 0.48 in run 1).
    * - R8
      - A handshake output from a synchronously reset flop stays high on the
        first edge after the reset pin falls.
      - medium
      - Every handshake output is gated by its domain's synchronized reset,
        which asserts asynchronously.
-     - Bench run ``test=resets``.
+     - Bench runs ``test=resets`` and ``test=apb``.
    * - R9
      - An empty frame or a zero seed makes every hypothesis degenerate, and
        hypothesis 0 would be sent as a fallback.
      - medium
      - Nonzero seed reset value, a zero seed replaced by a constant, and a
        degenerate winner sends the identity with "no estimate".
-     - Bench runs ``test=counts`` and ``test=degenerate``.
+     - Bench runs ``test=degenerate`` (0, 1, 3 and 4 features, seed 0) and
+       ``test=frames`` (255, 200 and 257 features).
    * - R10
      - A limit of 8,192 matching cycles fails at 6 and 7 lanes, and the
        accept figure was undefined.
      - medium
      - 256 x ceil(256/LANES) reference reads; ``frame_accept_cycles`` counts
        from the first feature's handshake to the end beat's.
-     - Lane-array unit test (read count), workload run figures.
+     - Lane-array unit test (reference read count), and the figures
+       ``frame_accept_cycles`` and ``xfm_latency_cycles`` of bench run
+       ``test=workload``.
    * - R11
      - A ceiling of 100,000 cells admits 150,000 cells.
      - medium
      - None: the ceiling is twice the estimate because synthesis settings
        move the count by half. LANES is chosen after trial synthesis.
-     - Trial synthesis record in ``runs/``.
+     - Trial synthesis record in ``runs/``: 95,134 cells at eight lanes,
+       89,036 at six. The count stays open in ``signoff/pending``.
    * - S1
      - Scorer equations without the :math:`2^{14}` coordinate reject a
        perfect inlier of a 10-pixel shift.
      - high
      - The projection is :math:`X' = h_0 x + h_1 y + 2^{14} h_2` (and so on)
        and the test is :math:`|2^{14} X' - u W'| \le T |W'|`.
-     - Scorer unit test and bench run ``test=shift``.
+     - Scorer unit test and bench run ``test=workload``, whose full-load
+       frame is an exact 10-pixel shift.
    * - S2
      - A unit whose clock gate closes in the same edge as the reset reaches
        the frame controller keeps its state through the reset.
      - medium
      - Every gate that feeds reset registers has the synchronized reset in
        its enable; each unit derives its gate enable from its own state.
-     - Bench run ``test=resets`` (core reset during the refit phase).
-       Zero-delay simulation cannot show the skew itself.
+     - Bench run ``test=resets`` (core reset during the refit phase), and the
+       lane-array unit test, whose idle checks fail when a control gate
+       lacks the reset term. Zero-delay simulation cannot show the skew
+       itself; no netlist check of the gate enables exists yet.
    * - S3
      - An APB write in flight when the core reset asserts can hang, or
        return PSLVERR and still take effect.
@@ -126,4 +135,5 @@ test does not pass yet or does not exist yet, and the reason is given.
      - The core reset is synchronized into ``apb_clk`` with asynchronous
        assertion; accesses during it end at once with PSLVERR; the core
        ignores a request until it has seen it low after its own reset.
-     - Bench run ``test=resets``.
+     - Bench run ``test=resets`` (seven timings of the reset against a
+       write) and the control unit test (29 offsets).
