@@ -133,7 +133,8 @@ test does not pass yet or does not exist yet, and the reason is given.
        return PSLVERR and still take effect.
      - medium
      - The core reset is synchronized into ``apb_clk`` with asynchronous
-       assertion; accesses during it end at once with PSLVERR; the core
-       ignores a request until it has seen it low after its own reset.
+       assertion; accesses during it end at once with PSLVERR, and so does
+       an answer that was waiting when the reset arrived; the core ignores a
+       request until it has seen it low after its own reset.
      - Bench run ``test=resets`` (seven timings of the reset against a
        write) and the control unit test (29 offsets).
