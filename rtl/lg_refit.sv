@@ -39,6 +39,7 @@ module lg_refit (
     OUT_READ,
     OUT_ABSOLUTE,
     OUT_SHIFT,
+    OUT_NEGATE,
     OUT_EVALUATE,
     OUT_EXPONENT,
     OUT_FINISH
@@ -70,8 +71,8 @@ module lg_refit (
   localparam logic [2:0] CAPTURE_PXX = 3'd1;
   localparam logic [2:0] CAPTURE_PXY = 3'd2;
   localparam logic [2:0] CAPTURE_PYY = 3'd3;
-  localparam logic [2:0] CAPTURE_Q = 3'd4;
-  localparam logic [2:0] CAPTURE_Q_ADD = 3'd5;
+  localparam logic [2:0] CAPTURE_UU = 3'd4;
+  localparam logic [2:0] CAPTURE_VV = 3'd5;
 
   localparam int DIVIDE_STEPS = 39;
   localparam int DIVIDE_LAST = DIVIDE_STEPS + 1;
@@ -108,9 +109,9 @@ module lg_refit (
       5'd0:  return '{A_X, B_X, 5'd0, 1'b0, 1'b1, CAPTURE_PXX};
       5'd1:  return '{A_X, B_Y, 5'd1, 1'b0, 1'b1, CAPTURE_PXY};
       5'd2:  return '{A_Y, B_Y, 5'd2, 1'b0, 1'b1, CAPTURE_PYY};
-      5'd3:  return '{A_U, B_U, 5'd3, 1'b0, 1'b1, CAPTURE_Q};
+      5'd3:  return '{A_U, B_U, 5'd3, 1'b0, 1'b1, CAPTURE_UU};
       5'd4:  return '{A_X, B_ONE, 5'd4, 1'b0, 1'b1, CAPTURE_NONE};
-      5'd5:  return '{A_V, B_V, 5'd3, 1'b0, 1'b0, CAPTURE_Q_ADD};
+      5'd5:  return '{A_V, B_V, 5'd3, 1'b0, 1'b0, CAPTURE_VV};
       5'd6:  return '{A_Y, B_ONE, 5'd5, 1'b0, 1'b1, CAPTURE_NONE};
       5'd7:  return '{A_ONE, B_ONE, 5'd6, 1'b0, 1'b1, CAPTURE_NONE};
       5'd8:  return '{A_U, B_ONE, 5'd7, 1'b0, 1'b1, CAPTURE_NONE};
@@ -313,6 +314,7 @@ module lg_refit (
   tag_t                product_tag;
   moment_op_t          op;
 
+  logic [63:0]         match_value;
   logic signed [16:0]  coord_x;
   logic signed [16:0]  coord_y;
   logic signed [16:0]  coord_u;
@@ -321,9 +323,18 @@ module lg_refit (
   logic signed [32:0]  product_xx;
   logic signed [32:0]  product_xy;
   logic signed [32:0]  product_yy;
+  logic [33:0]         square_u;
+  logic [33:0]         square_v;
+  logic                q_update;
   logic [33:0]         q;
 
-  logic [4:0]          sum_index;
+  logic [4:0]          sum_index_next;
+  logic [23:0]         sum_select;
+  logic                pending_valid;
+  tag_t                pending_tag;
+  logic [2:0]          entry_row_next;
+  logic [3:0]          entry_column_next;
+  entry_t              entry_next;
   logic signed [73:0]  sum_value;
   logic signed [73:0]  operand;
   logic signed [83:0]  accumulator;
@@ -347,6 +358,7 @@ module lg_refit (
   logic                entry_negate;
   logic [2:0]          entry_row;
   logic                build_negate;
+  logic [2:0]          shift_row;
   logic [2:0]          build_row;
   logic                shift_left;
   logic [5:0]          left_amount;
@@ -359,6 +371,7 @@ module lg_refit (
   logic signed [7:0]   unknown_exponent;
   logic signed [7:0]   candidate;
   logic [23:0]         mantissa;
+  logic [23:0]         unity_mantissa;
 
   // control clock, open from start to the end of busy
   lg_clock_gate u_gate_control (
@@ -368,7 +381,6 @@ module lg_refit (
     .gated_clk (control_clk)
   );
 
-  assign inlier = inlier_mask[slot];
   assign slot_active = inlier | (slot == 8'd0);
 
   // match reads, one per slot; the mask lookup stays off the RAM address path
@@ -394,7 +406,7 @@ module lg_refit (
   end
 
   assign rotate = (seeking && column != seek_target)
-               || (state == BUILD && step == 6'd10)
+               || (state == BUILD && step == 6'd11)
                || (state == ELIM_ELEMENT && step == 6'd0);
 
   // matrix writes. row_a and row_b are registered copies of order[k] and order[i] (order[j]
@@ -405,11 +417,11 @@ module lg_refit (
     write_value = build_value;
     case (state)
       BUILD: begin
-        write_enable = step >= 6'd2 && step <= 6'd9;
+        write_enable = step >= 6'd3 && step <= 6'd10;
         write_row = build_row;
       end
       ELIM_ELEMENT: begin
-        write_enable = step == 6'd8;
+        write_enable = step == 6'd9;
         write_value = accumulator[77:38];
       end
       BACK_DIVIDE: begin
@@ -441,7 +453,7 @@ module lg_refit (
   assign operand_magnitude = operand[39] ? 40'(-operand[39:0]) : operand[39:0];
 
   // multiplier issue
-  assign op = moment_op(5'(step - 6'd2));
+  assign op = moment_op(5'(step - 6'd3));
 
   always_comb begin
     issue = 1'b0;
@@ -450,7 +462,7 @@ module lg_refit (
     piece = '0;
     issue_tag = '{1'b1, op.index, {1'b0, op.high}, op.load && slot == 8'd0, 1'b0, op.capture};
     case (state)
-      MOMENT: issue = slot_active && step >= 6'd2 && step <= 6'd29;
+      MOMENT: issue = slot_active && step >= 6'd3 && step <= 6'd30;
       ELIM_ELEMENT: begin
         issue = step >= 6'd1 && step <= 6'd3;
         piece = 2'(step - 6'd1);
@@ -507,28 +519,49 @@ module lg_refit (
   lg_refit_multiplier #(
     .TAG_BITS ($bits(tag_t))
   ) u_multiplier (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .in_valid  (issue),
-    .a         (mul_a),
-    .b         (mul_b),
-    .in_tag    (issue_tag),
-    .out_valid (product_valid),
-    .product   (product),
-    .out_tag   (product_tag)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .in_valid      (issue),
+    .a             (mul_a),
+    .b             (mul_b),
+    .in_tag        (issue_tag),
+    .out_valid     (product_valid),
+    .product       (product),
+    .out_tag       (product_tag),
+    .pending_valid (pending_valid),
+    .pending_tag   (pending_tag)
   );
 
-  // sum reads: the sum of the addend one stage ahead, or the entries and diagonals
+  // sum reads: the sum of the addend one stage ahead, or the entries and diagonals. the
+  // select is decoded a cycle early from the next product's tag and the next step
   assign entry = normal_entry(3'(step), j);
-  assign sum_index = product_valid ? product_tag.index
-                   : (state == BUILD) ? entry.index
-                   : diagonal_sum(3'(step - 6'd2));
+
+  always_comb begin
+    entry_row_next = 3'(step + 6'd1);
+    entry_column_next = j;
+    if (state == SCALE) begin
+      entry_row_next = '0;
+      entry_column_next = '0;
+    end else if (step == 6'd11) begin
+      entry_row_next = '0;
+      entry_column_next = j + 4'd1;
+    end
+  end
+
+  assign entry_next = normal_entry(entry_row_next, entry_column_next);
+  assign sum_index_next = pending_valid ? pending_tag.index
+                        : (state == BUILD || (state == SCALE && step == 6'd10)) ? entry_next.index
+                        : diagonal_sum(3'(step - 6'd2));
+
+  always_ff @(posedge control_clk) begin
+    sum_select <= 24'(1) << sum_index_next;
+  end
 
   lg_refit_sums u_sums (
     .clk         (clk),
     .scan_en     (scan_en),
-    .read_index  (sum_index),
+    .read_select (sum_select),
     .read_value  (sum_value),
     .write       (addend_valid && addend_tag.to_sum),
     .write_index (addend_tag.index),
@@ -634,22 +667,34 @@ module lg_refit (
     end
   end
 
-  // coordinates and products of the current inlier
+  // match word, then coordinates and products of the current inlier
+  logic match_clk;
   logic coord_clk;
   logic capture_clk;
 
-  lg_clock_gate u_gate_coord (
+  lg_clock_gate u_gate_match (
     .clk       (clk),
     .enable    (state == MOMENT && step == 6'd1 && slot_active),
+    .scan_en   (scan_en),
+    .gated_clk (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    match_value <= match_word;
+  end
+
+  lg_clock_gate u_gate_coord (
+    .clk       (clk),
+    .enable    (state == MOMENT && step == 6'd2 && slot_active),
     .scan_en   (scan_en),
     .gated_clk (coord_clk)
   );
 
   always_ff @(posedge coord_clk) begin
-    coord_x <= inlier ? $signed({1'b0, match_word[31:16]}) - $signed({1'b0, centre_x}) : '0;
-    coord_y <= inlier ? $signed({1'b0, match_word[15:0]}) - $signed({1'b0, centre_y}) : '0;
-    coord_u <= inlier ? $signed({1'b0, match_word[63:48]}) - $signed({1'b0, centre_x}) : '0;
-    coord_v <= inlier ? $signed({1'b0, match_word[47:32]}) - $signed({1'b0, centre_y}) : '0;
+    coord_x <= inlier ? $signed({1'b0, match_value[31:16]}) - $signed({1'b0, centre_x}) : '0;
+    coord_y <= inlier ? $signed({1'b0, match_value[15:0]}) - $signed({1'b0, centre_y}) : '0;
+    coord_u <= inlier ? $signed({1'b0, match_value[63:48]}) - $signed({1'b0, centre_x}) : '0;
+    coord_v <= inlier ? $signed({1'b0, match_value[47:32]}) - $signed({1'b0, centre_y}) : '0;
     coord_one <= inlier;
   end
 
@@ -665,10 +710,24 @@ module lg_refit (
       CAPTURE_PXX:   product_xx <= addend[32:0];
       CAPTURE_PXY:   product_xy <= addend[32:0];
       CAPTURE_PYY:   product_yy <= addend[32:0];
-      CAPTURE_Q:     q <= addend[33:0];
-      CAPTURE_Q_ADD: q <= q + addend[33:0];
-      default:       q <= q;
+      CAPTURE_UU:    square_u <= addend[33:0];
+      CAPTURE_VV:    square_v <= addend[33:0];
+      default:       square_u <= square_u;
     endcase
+  end
+
+  // q in the cycle after its second square
+  logic q_clk;
+
+  lg_clock_gate u_gate_q (
+    .clk       (clk),
+    .enable    (q_update),
+    .scan_en   (scan_en),
+    .gated_clk (q_clk)
+  );
+
+  always_ff @(posedge q_clk) begin
+    q <= square_u + square_v;
   end
 
   // restoring divider
@@ -694,8 +753,6 @@ module lg_refit (
   assign build_amount = 8'(scale[column_scale({1'b0, 3'(step)})]) + 8'(scale[column_scale(j)]);
   assign out_amount = unknown_exponent - exponent;
   assign amount = (state == BUILD) ? build_amount : out_amount;
-  assign build_value = build_negate ? -shifted : shifted;
-  assign mantissa = out_negative ? -shifted[23:0] : shifted[23:0];
   assign candidate = 8'(length) + unknown_exponent;
 
   logic shift_clk;
@@ -703,7 +760,7 @@ module lg_refit (
   lg_clock_gate u_gate_shift (
     .clk       (clk),
     .enable    (state == SCALE || state == BUILD || state == OUT_SEEK || state == OUT_READ
-                || state == OUT_SHIFT),
+                || state == OUT_SHIFT || state == OUT_NEGATE),
     .scan_en   (scan_en),
     .gated_clk (shift_clk)
   );
@@ -720,7 +777,9 @@ module lg_refit (
       entry_negate <= entry.negate;
       entry_row <= 3'(step);
       build_negate <= entry_negate;
-      build_row <= entry_row;
+      shift_row <= entry_row;
+      build_row <= shift_row;
+      build_value <= build_negate ? -shifted : shifted;
     end
 
     if (state == OUT_READ) begin
@@ -741,6 +800,12 @@ module lg_refit (
     if (state == SCALE || state == OUT_SHIFT) begin
       length <= bit_length(operand);
     end
+
+    // signed mantissas for the result, meaningful in the second pass
+    if (state == OUT_NEGATE) begin
+      mantissa <= !result_ok ? '0 : out_negative ? -shifted[23:0] : shifted[23:0];
+      unity_mantissa <= result_ok ? MANT_BITS'(1) << (-exponent) : '0;
+    end
   end
 
   // result registers
@@ -755,10 +820,10 @@ module lg_refit (
 
   always_ff @(posedge result_clk) begin
     if (state == OUT_FINISH) begin
-      h_mant <= {result_ok ? MANT_BITS'(1) << (-exponent) : '0, h_mant[215:24]};
+      h_mant <= {unity_mantissa, h_mant[215:24]};
       h_exp <= result_ok ? exponent : '0;
     end else begin
-      h_mant <= {result_ok ? mantissa : '0, h_mant[215:24]};
+      h_mant <= {mantissa, h_mant[215:24]};
     end
   end
 
@@ -787,7 +852,10 @@ module lg_refit (
       solved <= 1'b0;
       search_valid <= 1'b0;
       search_compare <= 1'b0;
+      q_update <= 1'b0;
     end else begin
+      q_update <= addend_valid && addend_tag.capture == CAPTURE_VV;
+
       if (rotate) begin
         column <= (column == 4'd8) ? 4'd0 : column + 4'd1;
       end
@@ -809,8 +877,12 @@ module lg_refit (
           end
         end
 
+        // the mask bit is looked up while the match word is read
         MOMENT: begin
           step <= step + 6'd1;
+          if (step == 6'd0) begin
+            inlier <= inlier_mask[slot];
+          end
           if (step == 6'd31) begin
             step <= '0;
             slot <= slot + 8'd1;
@@ -820,16 +892,16 @@ module lg_refit (
           end
         end
 
-        // diagonal sums read in steps 2 to 7, bit lengths in 3 to 8, scales in 4 to 9
+        // diagonal sums read in steps 3 to 8, bit lengths in 4 to 9, scales in 5 to 10
         SCALE: begin
           step <= step + 6'd1;
-          if (step >= 6'd4 && step <= 6'd9) begin
-            scale[step - 6'd4] <= 6'((7'sd37 - $signed({1'b0, length})) >>> 1);
+          if (step >= 6'd5 && step <= 6'd10) begin
+            scale[step - 6'd5] <= 6'((7'sd37 - $signed({1'b0, length})) >>> 1);
           end
-          if (step == 6'd5) begin
+          if (step == 6'd6) begin
             few <= operand < 74'sd4;
           end
-          if (step == 6'd9) begin
+          if (step == 6'd10) begin
             state <= BUILD;
             step <= '0;
             j <= '0;
@@ -838,14 +910,13 @@ module lg_refit (
           end
         end
 
-        // entries read in steps 0 to 7, shifted in 1 to 8, written in 2 to 9
+        // entries read in steps 0 to 7, shifted in 1 to 8, negated in 2 to 9, written in 3 to 10
         BUILD: begin
           step <= step + 6'd1;
-          // diagonal entries are never negated, so the threshold skips the negation
-          if (write_enable && {1'b0, build_row} == j && shifted[36:24] > threshold) begin
-            threshold <= shifted[36:24];
+          if (write_enable && {1'b0, build_row} == j && build_value[36:24] > threshold) begin
+            threshold <= build_value[36:24];
           end
-          if (step == 6'd10) begin
+          if (step == 6'd11) begin
             step <= '0;
             j <= j + 4'd1;
             if (j == 4'd8) begin
@@ -910,7 +981,7 @@ module lg_refit (
 
         ELIM_ELEMENT: begin
           step <= step + 6'd1;
-          if (step == 6'd8) begin
+          if (step == 6'd9) begin
             if (accumulator[83:77] != {7{accumulator[77]}}) begin
               overflow <= 1'b1;
             end
@@ -969,7 +1040,7 @@ module lg_refit (
 
         BACK_DRAIN: begin
           step <= step + 6'd1;
-          if (step == 6'd3) begin
+          if (step == 6'd4) begin
             state <= BACK_SEEK_DIAGONAL;
           end
         end
@@ -1012,6 +1083,10 @@ module lg_refit (
         end
 
         OUT_SHIFT: begin
+          state <= OUT_NEGATE;
+        end
+
+        OUT_NEGATE: begin
           state <= OUT_EVALUATE;
         end
 

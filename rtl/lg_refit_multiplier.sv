@@ -10,14 +10,18 @@ module lg_refit_multiplier #(
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output logic signed [57:0]  product,
-  output logic [TAG_BITS-1:0] out_tag
+  output logic [TAG_BITS-1:0] out_tag,
+  output logic                pending_valid,
+  output logic [TAG_BITS-1:0] pending_tag
 );
 
   localparam int ROWS = 18;
 
   logic                operand_valid;
   logic                next_valid;
+  logic                reduced_valid;
   logic [TAG_BITS-1:0] next_tag;
+  logic [TAG_BITS-1:0] reduced_tag;
   logic signed [17:0]  a_reg;
   logic signed [39:0]  b_reg;
   logic [TAG_BITS-1:0] operand_tag;
@@ -32,10 +36,13 @@ module lg_refit_multiplier #(
   logic [57:0]         low_carry;
   logic [57:0]         high_sum;
   logic [57:0]         high_carry;
+  logic [57:0]         final_sum_next;
+  logic [57:0]         final_carry_next;
   logic [57:0]         final_sum;
   logic [57:0]         final_carry;
   logic                operand_clk;
   logic                partial_clk;
+  logic                reduced_clk;
   logic                product_clk;
   logic                valid_clk;
 
@@ -68,7 +75,7 @@ module lg_refit_multiplier #(
   // stage valids
   lg_clock_gate u_gate_valid (
     .clk       (clk),
-    .enable    (in_valid | operand_valid | next_valid | out_valid | rst),
+    .enable    (in_valid | operand_valid | next_valid | reduced_valid | out_valid | rst),
     .scan_en   (scan_en),
     .gated_clk (valid_clk)
   );
@@ -77,11 +84,13 @@ module lg_refit_multiplier #(
     if (rst) begin
       operand_valid <= 1'b0;
       next_valid <= 1'b0;
+      reduced_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       operand_valid <= in_valid;
       next_valid <= operand_valid;
-      out_valid <= next_valid;
+      reduced_valid <= next_valid;
+      out_valid <= reduced_valid;
     end
   end
 
@@ -133,26 +142,43 @@ module lg_refit_multiplier #(
     next_tag <= operand_tag;
   end
 
-  // four to two, then the carry-propagate sum
+  // four to two
   always_comb begin
     logic [57:0] middle_sum;
     logic [57:0] middle_carry;
     middle_sum = low_sum ^ low_carry ^ high_sum;
     middle_carry = majority(low_sum, low_carry, high_sum);
-    final_sum = middle_sum ^ middle_carry ^ high_carry;
-    final_carry = majority(middle_sum, middle_carry, high_carry);
+    final_sum_next = middle_sum ^ middle_carry ^ high_carry;
+    final_carry_next = majority(middle_sum, middle_carry, high_carry);
   end
+
+  lg_clock_gate u_gate_reduced (
+    .clk       (clk),
+    .enable    (next_valid),
+    .scan_en   (scan_en),
+    .gated_clk (reduced_clk)
+  );
+
+  always_ff @(posedge reduced_clk) begin
+    final_sum <= final_sum_next;
+    final_carry <= final_carry_next;
+    reduced_tag <= next_tag;
+  end
+
+  // carry-propagate sum; the tag of the next product is visible a cycle ahead
+  assign pending_valid = reduced_valid;
+  assign pending_tag = reduced_tag;
 
   lg_clock_gate u_gate_product (
     .clk       (clk),
-    .enable    (next_valid),
+    .enable    (reduced_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
     product <= $signed(final_sum + final_carry);
-    out_tag <= next_tag;
+    out_tag <= reduced_tag;
   end
 
 endmodule

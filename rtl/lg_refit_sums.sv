@@ -1,7 +1,7 @@
 module lg_refit_sums (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [4:0]         read_index,
+  input  logic [23:0]        read_select,
   output logic signed [73:0] read_value,
   input  logic               write,
   input  logic [4:0]         write_index,
@@ -41,7 +41,7 @@ module lg_refit_sums (
   always_comb begin
     read_value = '0;
     for (int s = 0; s < SUMS; s++) begin
-      read_value = read_value | (value[s] & {74{read_index == 5'(s)}});
+      read_value = read_value | (value[s] & {74{read_select[s]}});
     end
   end
 

@@ -5,7 +5,7 @@ integers, and solves the equations by Gaussian elimination with partial
 pivoting in 40-bit fixed point. It is the one sequenced unit of the block. A
 state machine steps one pipelined multiplier, one restoring divider, a register
 file of sums and a rotating matrix store through a fixed program, so the unit
-is busy for exactly 11,878 cycles whatever the data.
+is busy for exactly 12,080 cycles whatever the data.
 
 Ports
 -----
@@ -44,7 +44,7 @@ Ports
    * - ``busy``
      - out
      - 1
-     - high from the cycle after ``start`` for 11,878 cycles
+     - high from the cycle after ``start`` for 12,080 cycles
    * - ``solved``
      - out
      - 1
@@ -140,12 +140,13 @@ with :math:`V` formed like :math:`U` from :math:`v`,
 and :math:`r = (\sum ux, \sum uy, \sum u, \sum vx, \sum vy, \sum v, -\sum qx, -\sum qy)`.
 
 The moment phase walks match slots 0 to 255 in order, 32 cycles a slot. For
-an inlier slot the match word is read in cycle 0, centred into registers in
-cycle 1, and 28 products are issued in cycles 2 to 29: the 20 distinct
+an inlier slot the match word is read in cycle 0 while its mask bit is
+looked up, registered in cycle 1, centred into registers in cycle 2, and 28
+products are issued in cycles 3 to 30: the 20 distinct
 products of the moments, the five linear terms multiplied by one, and one
 more for each of :math:`\sum qx^2`, :math:`\sum qxy`, :math:`\sum qy^2`,
 because :math:`q` is split into a 17-bit low and a 16-bit high part. Each
-product is added into its sum in the fifth cycle after issue, and its sum is
+product is added into its sum in the sixth cycle after issue, and its sum is
 read in the cycle before, so the program never issues two products for one
 sum in adjacent cycles. Slots whose mask bit
 is clear read nothing and issue nothing, except slot 0. Slot 0 always runs,
@@ -270,24 +271,24 @@ bound is fixed, so is every seek.
      - 8,192
    * - scales
      - pipeline drain, six diagonal sums, :math:`s_c`, inlier count
-     - 10
+     - 11
    * - build
-     - 9 columns of 8 entries (read, shift, write) and one rotation
-     - 99
+     - 9 columns of 8 entries (read, shift, negate, write) and one rotation
+     - 108
    * - elimination
-     - 8 pivot searches, 28 divisions of 41 cycles, 168 updates of 9 cycles, seeks
-     - 2,847
+     - 8 pivot searches, 28 divisions of 41 cycles, 168 updates of 10 cycles, seeks
+     - 3,015
    * - back substitution
-     - 8 divisions of 42 cycles, 28 products of 3 cycles, seeks
-     - 632
+     - 8 divisions of 42 cycles, 28 products of 3 cycles, drains, seeks
+     - 640
    * - output
      - exponent pass and mantissa pass over the eight unknowns
-     - 98
+     - 114
    * - total
      -
-     - 11,878
+     - 12,080
 
-The solve phases take 3,686 cycles. The unit finishes 922 cycles before
+The solve phases take 3,888 cycles. The unit finishes 720 cycles before
 the end of its 12,800-cycle slot.
 
 Datapath
@@ -299,7 +300,7 @@ Datapath
    * - block
      - structure
    * - multiplier
-     - 18 x 40 signed, three stages: operand registers, two carry-save trees
+     - 18 x 40 signed, four stages: operand registers, two carry-save trees
        of nine partial-product rows, a four-to-two reduction and the 58-bit
        sum
    * - accumulation
@@ -308,7 +309,8 @@ Datapath
        accumulator
    * - sums
      - 24 registers of exact width (1,119 bits), one clock gate each, one 24:1
-       read port into a 74-bit operand register
+       read port into a 74-bit operand register, selected by a one-hot
+       register that is decoded a cycle ahead
    * - matrix store
      - 8 x 9 x 40 bits, one gate for the rotating body and one for each row
        head; the two read ports are selected by registered row numbers
@@ -316,8 +318,9 @@ Datapath
      - 40-bit remainder, 39-bit quotient shift register, 41-bit subtractor
    * - shifter
      - 74-bit arithmetic shifter for the entries and the mantissas
-       (amounts -128 to 63, registered a cycle ahead), 74-bit bit-length
-       encoder as a seven-level tree
+       (amounts -128 to 63, registered a cycle ahead), a register for the
+       negated entry ahead of the head write, 74-bit bit-length encoder as a
+       seven-level tree
 
 Wider operands pass through the multiplier as 17-bit pieces: the low and middle
 pieces unsigned, the top piece (bits 39 to 34) signed. A 40 x 40 product takes
@@ -369,27 +372,29 @@ ASAP7 LVT and RVT SS libraries, and times it with OpenSTA at 842 ps with
      - now
    * - cells
      - 18,229
-     - 24,709
+     - 25,230
    * - flip-flops
      - 5,222
-     - 5,537
+     - 5,915
    * - clock gates
      - 44
-     - 48
+     - 51
    * - worst slack
      - -748 ps
-     - -94 ps
+     - -42 ps
    * - total negative slack
      - -684 ns
-     - -14.3 ns
+     - -0.76 ns
 
-The unit still misses the clock. ABC maps the flattened unit to one global
-delay and relaxes every shorter path to it, so the failing paths (the 84-bit
-accumulation, the divider step, the sum read into the operand register, the
-58-bit product sum and the entry shifter into the matrix heads) fail by
-similar amounts. The size is about 2.7 times the estimate of 9,000 cells in
-the plan. The carry-save multiplier is larger than the array that Yosys
-builds from a plain product, and the pipeline added about 300 flip-flops.
+The unit still misses the clock by a small margin. ABC maps the flattened
+unit to one global delay and relaxes every shorter path to it, so the
+remaining failing paths (the divider step, the 84-bit accumulation, the sum
+of the two squares into q, the state machine, the operand magnitude and the
+58-bit product sum) fail by similar amounts, and which of them is worst
+changes from one synthesis to the next. The size is about 2.8 times the
+estimate of 9,000 cells in the plan. The carry-save multiplier is larger than
+the array that Yosys builds from a plain product, and the pipeline added
+about 700 flip-flops.
 
 The matrix store and the sums are flip-flops because no SRAM is free in the
 refit slot and the unit has no second memory port.

@@ -1,6 +1,6 @@
 module refit_tb;
 
-  localparam int BUSY_CYCLES = 11878;
+  localparam int BUSY_CYCLES = 12080;
   localparam int CASES = 10;
   localparam string NAMES [CASES] = '{
     "exact_256", "four_inliers", "three_inliers", "noisy",
