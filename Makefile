@@ -1,7 +1,7 @@
 PYTHON ?= python3
 UNITS := $(basename $(notdir $(wildcard tb/unit/*.f)))
 
-.PHONY: test ci-function ci-place model-test unit-test cases signoff-function signoff-early
+.PHONY: test ci-function ci-place model-test unit-test xcheck cases signoff-function signoff-early
 
 # the test command that CI runs: the function checks and the flow through global placement side by side,
 # then the early sign-off run on the placed database
@@ -9,7 +9,7 @@ test:
 	$(MAKE) -j2 ci-function ci-place
 	$(MAKE) signoff-early
 
-ci-function: model-test unit-test signoff-function
+ci-function: model-test unit-test xcheck signoff-function
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -19,6 +19,10 @@ unit-test:
 		scripts/unit_test.sh $$unit > build/unit-$$unit.log 2>&1 || { tail -20 build/unit-$$unit.log; echo "unit $$unit: FAIL"; exit 1; }; \
 		echo "unit $$unit: PASS"; \
 	done
+
+# four-state check of the control outputs after reset (Icarus)
+xcheck:
+	scripts/xcheck.sh
 
 cases:
 	$(PYTHON) -m model.cases_bench

@@ -966,7 +966,11 @@ module lg_refit (
           end
           i <= k + 3'd1;
           step <= '0;
-          state <= (k == 3'd7) ? BACK_SEEK_RHS : ELIM_DIVIDE;
+          if (k == 3'd7) begin
+            state <= BACK_SEEK_RHS;
+          end else begin
+            state <= ELIM_DIVIDE;
+          end
         end
 
         ELIM_DIVIDE: begin
@@ -1018,7 +1022,11 @@ module lg_refit (
           step <= '0;
           j <= {1'b0, k} + 4'd1;
           row_b <= order[3'(k + 3'd1)];
-          state <= (k == 3'd7) ? BACK_DRAIN : BACK_SEEK_COLUMN;
+          if (k == 3'd7) begin
+            state <= BACK_DRAIN;
+          end else begin
+            state <= BACK_SEEK_COLUMN;
+          end
         end
 
         BACK_SEEK_COLUMN: begin
@@ -1034,7 +1042,11 @@ module lg_refit (
             step <= '0;
             j <= j + 4'd1;
             row_b <= order[3'(j + 4'd1)];
-            state <= (j == 4'd7) ? BACK_DRAIN : BACK_SEEK_COLUMN;
+            if (j == 4'd7) begin
+              state <= BACK_DRAIN;
+            end else begin
+              state <= BACK_SEEK_COLUMN;
+            end
           end
         end
 
@@ -1098,7 +1110,11 @@ module lg_refit (
           row_a <= order[3'(k + 3'd1)];
           state <= OUT_SEEK;
           if (k == 3'd7) begin
-            state <= pass ? OUT_FINISH : OUT_EXPONENT;
+            if (pass) begin
+              state <= OUT_FINISH;
+            end else begin
+              state <= OUT_EXPONENT;
+            end
           end
         end
 

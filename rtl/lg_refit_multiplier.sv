@@ -26,8 +26,8 @@ module lg_refit_multiplier #(
   logic signed [39:0]  b_reg;
   logic [TAG_BITS-1:0] operand_tag;
   logic [57:0]         row [ROWS];
-  logic [57:0]         low_rows [9];
-  logic [57:0]         high_rows [9];
+  logic [8:0][57:0]    low_rows;
+  logic [8:0][57:0]    high_rows;
   logic [57:0]         low_sum_next;
   logic [57:0]         low_carry_next;
   logic [57:0]         high_sum_next;
@@ -52,7 +52,7 @@ module lg_refit_multiplier #(
   endfunction
 
   // nine rows to two in four carry-save levels
-  task automatic compress_nine(input logic [57:0] r [9], output logic [57:0] sum,
+  task automatic compress_nine(input logic [8:0][57:0] r, output logic [57:0] sum,
                                output logic [57:0] carry);
     logic [57:0] level1 [6];
     logic [57:0] level2 [4];

@@ -9,19 +9,26 @@ module lg_refit_sums (
 );
 
   localparam int SUMS = 24;
-  localparam int BITS [SUMS] = '{
-    41, 41, 41, 42,
-    25, 25, 10, 25, 25,
-    41, 41, 41, 41,
-    57, 57, 57, 57, 57, 57,
-    58, 58, 74, 74, 74
-  };
+  // width of each sum, from the bounds of its moment
+  function automatic int sum_bits(input int index);
+    case (index)
+      0, 1, 2: return 41;
+      3: return 42;
+      4, 5, 7, 8: return 25;
+      6: return 10;
+      9, 10, 11, 12: return 41;
+      13, 14, 15, 16, 17, 18: return 57;
+      19, 20: return 58;
+      default: return 74;
+    endcase
+  endfunction
 
   logic signed [73:0] value [SUMS];
 
   for (genvar s = 0; s < SUMS; s++) begin : g_sum
     logic                   sum_clk;
-    logic signed [BITS[s]-1:0] sum;
+    localparam int BITS = sum_bits(s);
+    logic signed [BITS-1:0] sum;
 
     lg_clock_gate u_gate (
       .clk       (clk),
@@ -31,7 +38,7 @@ module lg_refit_sums (
     );
 
     always_ff @(posedge sum_clk) begin
-      sum <= write_value[BITS[s]-1:0];
+      sum <= write_value[BITS-1:0];
     end
 
     assign value[s] = 74'(sum);
