@@ -38,7 +38,8 @@ REPORTS = $(WORK)/reports/asap7/lucerne_gme/base
 
 # the platform sets DONT_USE_CELLS itself, so the full list goes on the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+# the stages depend on each other through files that make cannot see, so the flow never runs in parallel jobs
+ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place global-place ci-place check-place-case check-floorplan check-floorplan-case check-place clean-flow
