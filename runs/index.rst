@@ -47,3 +47,15 @@ are not reported before routing.
      - 0.194 (global placement)
      - not run
      - ``placement-six-lanes.rst``
+   * - 3
+     - 3328676
+     - 6
+     - detailed placement
+     - 88,439
+     - 12,306
+     - -67.9
+     - -7,829
+     - not run
+     - 0.194 (global placement)
+     - not run
+     - ``placement-refit-stage.rst``
