@@ -4,13 +4,15 @@ Every expected value comes from model.frame.Block. Run from the repository root:
 python3 -m model.cases_bench [--verbose]
 """
 
+import copy
+import itertools
 import math
 import random
 import re
 import sys
 from pathlib import Path
 
-from model.frame import Block
+from model.frame import STATUS_ESTIMATE, Block
 
 ROOT = Path(__file__).resolve().parents[1]
 OUT = ROOT / "tests" / "cases" / "bench"
@@ -229,6 +231,39 @@ class BoundaryPairs:
         for index, feature in sorted(placed):
             frame.insert(index, feature)
         return frame
+
+
+def nearly_singular_quad(block, features, motion):
+    """Three features within 30 raw units of one line and a fourth far from them.
+
+    The quad is the first that gives an estimate from four inliers with the refit's smallest
+    pivot between the zero-pivot threshold and bits 36 to 24 of the right-hand side's first entry,
+    the value in the build pipeline in the last build cycle. A threshold loaded in every build
+    cycle instead of from the largest diagonal then changes the status. Turning the scene half
+    round makes that entry negative, so its top bits are large.
+    """
+    def offset(a, b, c):
+        return abs((b[1] - a[1]) * (c[2] - a[2]) - (b[2] - a[2]) * (c[1] - a[1])) / math.dist(a[1:], b[1:])
+
+    for a, b, c in itertools.combinations(features, 3):
+        if math.dist(a[1:], b[1:]) < 8000 or min(math.dist(a[1:], c[1:]), math.dist(b[1:], c[1:])) < 3000:
+            continue
+        if not 8 <= offset(a, b, c) <= 30:
+            continue
+        for d in features:
+            if min(math.dist(d[1:], f[1:]) for f in (a, b, c)) < 6000:
+                continue
+            quad = [a, b, c, d]
+            trial = copy.deepcopy(block)
+            trial.send_frame([(descriptor, *motion.apply(x, y)) for descriptor, x, y in quad])
+            result = trial.last["refit"]
+            if trial.last["status"] != STATUS_ESTIMATE or trial.last["inliers"] != 4:
+                continue
+            pivot = min(abs(step["pivot"]) for step in result["steps"])
+            top = (result["matrix"][0][8] >> 24) & 0x1FFF
+            if result["threshold"] <= pivot < top:
+                return quad
+    raise ValueError("no nearly singular quad")
 
 
 def field(value, width):
@@ -490,10 +525,9 @@ def run_degenerate():
 
     # 4, 3 and 1 matches, then an empty frame
     spread = [f for f in third if 12000 < f[1] < 50000 and 8000 < f[2] < 27000]
-    corners = [min(spread, key=lambda f: f[1] + f[2]), max(spread, key=lambda f: f[1] - f[2]),
-               max(spread, key=lambda f: f[1] + f[2]), min(spread, key=lambda f: f[1] - f[2])]
-    fourth = scene.move(corners, Homography(angle=1.5, shift=(8, -5), perspective=(0.006, 0.0)), flips=4)
-    word = run.frame(fourth, label="4 features")
+    motion = Homography(angle=178.5, shift=(8, -5), perspective=(0.006, 0.0))
+    fourth = scene.move(nearly_singular_quad(run.block, spread, motion), motion, flips=4, shuffle=False)
+    word = run.frame(fourth, label="4 features, nearly singular")
     run.wait_transform()
     run.check_results()
     _, status, inliers = transform_fields(word)
