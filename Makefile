@@ -1,7 +1,7 @@
 PYTHON ?= python3
 UNITS := $(basename $(notdir $(wildcard tb/unit/*.f)))
 
-.PHONY: test ci-function ci-place model-test unit-test xcheck cases signoff-function signoff-early
+.PHONY: test ci-function ci-place model-test unit-test xcheck gate-check cases signoff-function signoff-early
 
 # the test command that CI runs: the function checks and the flow through global placement side by side,
 # then the early sign-off run on the placed database
@@ -9,7 +9,7 @@ test:
 	$(MAKE) -j2 ci-function ci-place
 	$(MAKE) signoff-early
 
-ci-function: model-test unit-test xcheck signoff-function
+ci-function: model-test unit-test xcheck gate-check signoff-function
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -23,6 +23,13 @@ unit-test:
 # four-state check of the control outputs after reset (Icarus)
 xcheck:
 	scripts/xcheck.sh
+
+# every clock gate in front of reset registers is open during the core reset; the patched copy must fail
+gate-check:
+	python3 scripts/gate_reset_check.py
+	rm -rf build/gatecheck/bad && mkdir -p build/gatecheck/bad && cp -r rtl build/gatecheck/bad/
+	cd build/gatecheck/bad && patch -s -p1 < $(CURDIR)/tests/cases/gatecheck/scorer_gate_without_reset.patch
+	! python3 scripts/gate_reset_check.py --rtl build/gatecheck/bad/rtl --out build/gatecheck/bad-out
 
 cases:
 	$(PYTHON) -m model.cases_bench

@@ -124,10 +124,11 @@ test does not pass yet or does not exist yet, and the reason is given.
      - medium
      - Every gate that feeds reset registers has the synchronized reset in
        its enable; each unit derives its gate enable from its own state.
-     - Bench run ``test=resets`` (core reset during the refit phase), and the
-       lane-array unit test, whose idle checks fail when a control gate
-       lacks the reset term. Zero-delay simulation cannot show the skew
-       itself; no netlist check of the gate enables exists yet.
+     - ``make gate-check``: a SAT proof for every clock gate in front of
+       registers reset by ``rst`` that its enable is high while ``rst`` is,
+       with a patched copy that must fail. Also bench run ``test=resets``
+       (core reset during the refit phase); zero-delay simulation cannot
+       show the skew itself.
    * - S3
      - An APB write in flight when the core reset asserts can hang, or
        return PSLVERR and still take effect.
