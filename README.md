@@ -47,8 +47,10 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs, side by side, the function checks (pytest on the model, the unit
-testbenches in Verilator, and `signoff run signoff/lucerne_gme.toml --only
-lock,design,bench,mutants`) and the flow through global placement with the
+testbenches in Verilator, the four-state reset check in Icarus, the proof
+that every clock gate is open during the core reset, and `signoff run
+signoff/lucerne_gme.toml --only lock,design,bench,mutants`) and the flow
+through global placement with the
 placement and floorplan checks and their bad-input cases, then
 `signoff run --early` on the placed database. It takes about 40 minutes on 15
 cores.
