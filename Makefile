@@ -73,14 +73,15 @@ global-place: floorplan
 ci-place: global-place
 	$(MAKE) check-place CHECK_ODB=$(CURDIR)/$(GP_ODB)
 	$(MAKE) check-place-case CHECK_ODB=$(CURDIR)/$(GP_ODB)
-	$(MAKE) check-floorplan PLACED_ODB=$(GP_ODB)
-	$(MAKE) check-floorplan-case PLACED_ODB=$(GP_ODB)
+	$(MAKE) check-floorplan PLACED_ODB=$(GP_ODB) PLACED_STAGE=global
+	$(MAKE) check-floorplan-case PLACED_ODB=$(GP_ODB) PLACED_STAGE=global
 
 signoff-early:
 	signoff run signoff/lucerne_gme.toml --early $(GP_ODB) --out build/signoff/early
 
 PLACED_ODB ?= $(RESULTS)/3_place.odb
-FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) \
+PLACED_STAGE ?= place
+FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) --stage $(PLACED_STAGE) \
 	--plan $(WORK)/floorplan/floorplan.json --stat $(REPORTS)/synth_stat.txt --config flow/config.mk \
 	--limits signoff/lucerne_gme.limits.toml
 

@@ -358,7 +358,7 @@ def main():
     parser.add_argument("--stat", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
-    parser.add_argument("--stage", choices=("floorplan", "place"), default="place")
+    parser.add_argument("--stage", choices=("floorplan", "global", "place"), default="place")
     parser.add_argument("--edit", help="a bad-input case, applied in memory")
     args = parser.parse_args()
 
@@ -376,8 +376,11 @@ def main():
 
     width, height = check_core(block, plan)
     boxes = check_macros(block, plan, width, height)
+    # global placement overlaps the halos until legalization, so keep-outs are judged once placed
     if args.stage == "place":
         check_keepouts(block, boxes)
+    else:
+        print("check_floorplan: keep-outs not judged before detailed placement")
     if "u_desc_bank0" in boxes and "u_desc_bank1" in boxes:
         check_channel(block, boxes, height, args.stat)
     check_pins(block)
