@@ -87,7 +87,7 @@ are the M9 straps, which run from the south to the north edge every 10.8 um
 for each supply. The M8 straps and M1 and M2 rails lie below them, and no
 supply shape of the block is above M9.
 
-The static IR drop of the block is analysed with the supply fed only at
+The static IR drop of the block is analyzed with the supply fed only at
 assumed bump sites on the M9 straps, never along the whole strap, because a
 strap fed everywhere shows almost no drop. The sites lie on a 43.2 um grid
 (four strap pitches), each on a strap of its own supply, and the ``VSS`` grid

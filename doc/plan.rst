@@ -100,7 +100,7 @@ pair is the current bank, which receives the frame on the west port; the other
 is the previous bank, which holds the frame before. The roles swap at the end
 of matching.
 
-The kit's behavioural models of the fakeram macros OR a written word into the
+The kit's behavioral models of the fakeram macros OR a written word into the
 old one, and ``fakeram7_64x256`` has no model. The project uses its own
 plain-write models (``tb/ram/``) in every simulation.
 

@@ -42,6 +42,6 @@ Fixes for the next run
 * Six lanes instead of eight (see the trial synthesis record), which also
   lowers the fan-out of the query word from the current descriptor bank.
 
-The lane-array endpoints were not analysed path by path before the lane
+The lane-array endpoints were not analyzed path by path before the lane
 count changed. The flow run took 44 minutes on eight threads (synthesis 8,
 floorplan 4, placement 27, checks 5).

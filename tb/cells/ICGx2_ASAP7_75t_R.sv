@@ -1,4 +1,4 @@
-// behavioural stand-in for the kit's clock gate, for the project's own simulations
+// behavioral stand-in for the kit's clock gate, for the project's own simulations
 module ICGx2_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
