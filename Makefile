@@ -71,8 +71,8 @@ global-place: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 ci-place: global-place
-	$(MAKE) check-place CHECK_ODB=$(CURDIR)/$(GP_ODB)
-	$(MAKE) check-place-case CHECK_ODB=$(CURDIR)/$(GP_ODB)
+	$(MAKE) check-place CHECK_ODB=$(CURDIR)/$(GP_ODB) CHECK_STAGE=global
+	$(MAKE) check-place-case CHECK_ODB=$(CURDIR)/$(GP_ODB) CHECK_STAGE=global
 	$(MAKE) check-floorplan PLACED_ODB=$(GP_ODB) PLACED_STAGE=global
 	$(MAKE) check-floorplan-case PLACED_ODB=$(GP_ODB) PLACED_STAGE=global
 
@@ -96,7 +96,7 @@ check-floorplan-case:
 check-place:
 	for mode in func shift; do \
 		$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$mode \
-			CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/lucerne_gme_$$mode.sdc $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)) run > /dev/null; \
+			CHECK_MODE=$$mode CHECK_SDC=$(CURDIR)/constraints/lucerne_gme_$$mode.sdc $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)) $(if $(CHECK_STAGE),CHECK_STAGE=$(CHECK_STAGE)) run > /dev/null; \
 		grep "^check_place: " $(LOGS)/check_place_$$mode.log; \
 		grep -q "^check_place: $$mode: PASS" $(LOGS)/check_place_$$mode.log || exit 1; \
 	done
@@ -106,7 +106,7 @@ check-place-case:
 	mkdir -p build/cases
 	cat constraints/lucerne_gme_func.sdc tests/cases/check_place/unmatched_port.sdc > build/cases/unmatched_port.sdc
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_case \
-		CHECK_MODE=func CHECK_SDC=$(CURDIR)/build/cases/unmatched_port.sdc $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)) run > /dev/null || true
+		CHECK_MODE=func CHECK_SDC=$(CURDIR)/build/cases/unmatched_port.sdc $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB)) $(if $(CHECK_STAGE),CHECK_STAGE=$(CHECK_STAGE)) run > /dev/null || true
 	grep "^check_place: " $(LOGS)/check_place_case.log
 	grep -q "^check_place: FAIL .*desc_readyy matches nothing" $(LOGS)/check_place_case.log
 	! grep -q "^check_place: func: PASS" $(LOGS)/check_place_case.log

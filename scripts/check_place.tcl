@@ -88,8 +88,15 @@ if {[llength $macros] != 6} {
 }
 
 # placement legality, macros' keep-outs included
-if {[catch {check_placement -verbose} message]} {
-  fail "check_placement: $message"
+# Cells are legalized only in detailed placement, so on the globally placed database legality and the
+# grid's reach to every cell are left to the full placement run.
+set legalized [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
+if {$legalized} {
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+  }
+} else {
+  puts "check_place: legality and grid reach not judged before detailed placement"
 }
 
 # supplies
@@ -109,7 +116,7 @@ foreach inst [$block getInsts] {
 if {$open} {
   fail "$open supply pins are not on a supply net"
 }
-foreach net {VDD VSS} {
+foreach net [expr {$legalized ? {VDD VSS} : {}}] {
   if {[catch {check_power_grid -net $net -error_file $::env(REPORTS_DIR)/check_place_$net.rpt} message]} {
     fail "check_power_grid $net: $message"
   }
