@@ -38,7 +38,7 @@ signoff-function:
 	signoff run signoff/lucerne_gme.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
 
 FLOW_HOME ?= /opt/orfs/flow
-WORK = build/flow
+WORK ?= build/flow
 LOGS = $(WORK)/logs/asap7/lucerne_gme/base
 RESULTS = $(WORK)/results/asap7/lucerne_gme/base
 REPORTS = $(WORK)/reports/asap7/lucerne_gme/base
@@ -46,8 +46,10 @@ REPORTS = $(WORK)/reports/asap7/lucerne_gme/base
 # the platform sets DONT_USE_CELLS itself, so the full list goes on the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # the stages depend on each other through files that make cannot see, so the flow never runs in parallel jobs
+# runs repeat exactly only at a fixed thread count
+FLOW_THREADS ?= 8
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place global-place ci-place check-place-case check-floorplan check-floorplan-case check-place clean-flow
 
@@ -118,3 +120,16 @@ triage:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# clock tree, routing and the final database, DEF and GDS
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+finish:
+	$(ORFS) do-finish do-gds
+
+# scripts of their own, one file a topic
+include $(sort $(wildcard mk/*.mk))
