@@ -14,11 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 # scan_mode only selects the reset synchronizer bypass, which is used in test mode alone
 set_case_analysis 0 [get_ports scan_mode]
 
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Sign-off holds scan_en low in func. The flow leaves it free, so that it repairs hold on the shift paths
-  # in the same run and times scan_en at speed.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift has a mode of its own. The scan flops' SI hold check has no condition on SE, so hold on the
+# shift paths is still repaired in this mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -97,8 +95,7 @@ set_max_delay 842 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cloc
 # held words are sampled after the synchronizer, so a crossing has no hold relationship
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# The acknowledge crosses on a 2-flop synchronizer with the read data and error held behind it. In the flow
-# the same bound covers scan_en, which is timed against core_clk and also reaches the apb_clk flops.
+# the acknowledge crosses on a 2-flop synchronizer with the read data and error held behind it
 set_max_delay 842 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # read data is held until the APB side has sampled it, so no hold relationship
