@@ -465,6 +465,11 @@ are independent.
        frame in process are unchanged, and the transform is sent at edge
        65,536 as usual. ``apb_pready`` is 0 from the moment the pin falls.
 
+With ``scan_mode`` high the reset synchronizers are bypassed and each reset
+follows its pin. ``desc_ready`` is then 1 at the first edge after
+``core_rst_n`` rises, and an APB access whose setup phase follows the rise
+completes normally.
+
 Meeting requests
 ================
 

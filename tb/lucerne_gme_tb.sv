@@ -21,6 +21,7 @@ module lucerne_gme_tb;
   localparam logic [7:0] OP_MARK = 8'h0B;
   localparam logic [7:0] OP_WRITE_CORE_RESET = 8'h0C;
   localparam logic [7:0] OP_WRITE_APB_RESET = 8'h0D;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0E;
 
   // reset modes
   localparam int RESET_PULSE_XFM = 1;
@@ -132,6 +133,7 @@ module lucerne_gme_tb;
   bit west_fire = 1'b0;
   longint west_beats = 0;
   longint core_release_cycle = 0;
+  int core_release_edges = 2;
   longint first_feature_cycle = 0;
   longint last_end_cycle = 0;
   real last_end_ns = 0.0;
@@ -179,12 +181,14 @@ module lucerne_gme_tb;
     end else if (checking) begin
 
       // west port
-      // desc_ready returns at the second edge after the reset pin rises, and at edge L + 1 after the
-      // last transform beat was accepted at edge L
-      if (desc_ready && (processing || cycle <= core_release_cycle + 2 || cycle == last_xfm_cycle + 1)) begin
+      // desc_ready returns at the second edge after the reset pin rises, or with the pin in test mode, and
+      // at edge L + 1 after the last transform beat was accepted at edge L
+      if (desc_ready && (processing || cycle <= core_release_cycle + core_release_edges
+                         || cycle == last_xfm_cycle + 1)) begin
         fail("desc_ready high while a frame is in process or the core is in reset");
       end
-      if (!desc_ready && !processing && cycle > core_release_cycle + 2 && cycle > last_xfm_cycle + 1) begin
+      if (!desc_ready && !processing && cycle > core_release_cycle + core_release_edges
+          && cycle > last_xfm_cycle + 1) begin
         fail("desc_ready low with no frame in process");
       end
       if (west_fire) begin
@@ -359,6 +363,7 @@ module lucerne_gme_tb;
     end
     core_rst_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_edges = scan_mode ? 0 : 2;
   endtask
 
   task automatic run_beat(input logic [327:0] word);
@@ -697,6 +702,10 @@ module lucerne_gme_tb;
         OP_MARK: run_mark(int'(word[319:304]));
         OP_WRITE_CORE_RESET: run_write_core_reset(word);
         OP_WRITE_APB_RESET: run_write_apb_reset(word);
+        OP_TEST_MODE: begin
+          @(core_tick);
+          scan_mode = word[304];
+        end
         default: begin
           fail($sformatf("unknown command %h at word %0d", word[327:320], pc - 1));
           done = 1'b1;
