@@ -182,6 +182,7 @@ def eliminate(matrix):
         if abs(pivot) < threshold:
             singular = True
         factors = []
+        widest = 0
         for i in range(k + 1, 8):
             row = order[i]
             factor, divide_overflow = restoring_divide(a[row][k] << FACTOR_BITS, pivot)
@@ -189,12 +190,13 @@ def eliminate(matrix):
             factors.append(factor)
             for j in range(k + 1, 9):
                 value = a[row][j] - ((factor * a[pivot_row][j]) >> FACTOR_BITS)
+                widest = max(widest, abs(value).bit_length())
                 if not fits(value):
                     overflow = True
                     value = to_signed(value, WORD_BITS)
                 a[row][j] = value
         steps.append({"pivot_row": pivot_row, "pivot": pivot, "factors": factors,
-                      "matrix": [r[:] for r in a], "order": order[:]})
+                      "matrix": [r[:] for r in a], "order": order[:], "widest": widest})
     return a, order, threshold, singular, overflow, steps
 
 
