@@ -35,7 +35,7 @@ cases:
 	$(PYTHON) -m model.cases_bench
 
 signoff-function:
-	signoff run signoff/lucerne_gme.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run signoff/lucerne_gme.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/function
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= build/flow
