@@ -37,6 +37,7 @@ figure below is a sign-off figure.
 | idle power | at most 15% of full load | not run | |
 | half-load power | at most 70% of full load | not run | |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
 Open items stand in `signoff/pending`.
 
@@ -49,9 +50,9 @@ The test command, which CI runs through `.ci/run`:
 It runs, side by side, the function checks (pytest on the model, the unit
 testbenches in Verilator, the four-state reset check in Icarus, the proof
 that every clock gate is open during the core reset, and `signoff run
-signoff/lucerne_gme.toml --only lock,design,bench,mutants`) and the flow
-through global placement with the
-placement and floorplan checks and their bad-input cases, then
+signoff/lucerne_gme.toml --only lock,design,bench,mutants,coverage`) and
+the flow through global placement with the placement and floorplan checks
+and their bad-input cases, then
 `signoff run --early` on the placed database. It takes about 40 minutes on 15
 cores.
 
