@@ -72,14 +72,30 @@ proc scan_stitch {} {
   }
 }
 
-# north along the west half, south along the east half
+# North along the west half, south along the east half. Within each half the flops of one clock net (one
+# clock gate) follow each other, so that neighbours on a chain hang on the same branch of the tree and the
+# shift path needs no hold buffers.
 proc scan_order {flops} {
   set half [expr {[llength $flops] / 2}]
-  set west [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
   set order {}
-  foreach entry [concat $west $east] {
-    lappend order [lindex $entry 2]
+  foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {increasing decreasing} {
+    set groups {}
+    foreach entry $part {
+      dict lappend groups [[[lindex $entry 2] findITerm CLK] getNet] $entry
+    }
+    set keyed {}
+    dict for {net members} $groups {
+      set total 0
+      foreach entry $members {
+        incr total [lindex $entry 1]
+      }
+      lappend keyed [list [expr {$total / [llength $members]}] [lsort -integer -$direction -index 1 $members]]
+    }
+    foreach group [lsort -integer -$direction -index 0 $keyed] {
+      foreach entry [lindex $group 1] {
+        lappend order [lindex $entry 2]
+      }
+    }
   }
 
   # a chain must not end on a synchronizer's first stage, which would make the scan output a crossing

@@ -57,9 +57,9 @@ summary "core_clk macros" $macro_pins
 proc port_registers {ports direction} {
   set pins {}
   if {$direction eq "in"} {
-    set cells [all_fanout -from [get_ports $ports] -endpoints_only -only_cells -flat]
+    set cells [get_fanout -from [get_ports $ports] -endpoints_only -only_cells -flat]
   } else {
-    set cells [all_fanin -to [get_ports $ports] -startpoints_only -only_cells -flat]
+    set cells [get_fanin -to [get_ports $ports] -startpoints_only -only_cells -flat]
   }
   foreach cell $cells {
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
