@@ -96,7 +96,7 @@ chip's bump map must place a bump of each supply over these sites or closer
 together. The drop budget is 3% of the supply in each rail, with the SRAM
 power estimates of the specification.
 
-.. list-table:: Bump sites for the first floorplan (die 291.44 x 148.50 um, coordinates from its lower left corner)
+.. list-table:: Bump sites (die 285.44 x 145.26 um, coordinates from its lower left corner)
    :header-rows: 1
 
    * - supply
@@ -106,13 +106,14 @@ power estimates of the specification.
      - 9.16, 52.36, 95.56, 138.76, 181.96, 225.16, 268.36
      - 10.0, 53.2, 96.4, 139.6
    * - ``VSS``
-     - 26.76, 69.96, 113.16, 156.36, 199.56, 242.76, 285.96
+     - 26.76, 69.96, 113.16, 156.36, 199.56, 242.76
      - 31.6, 74.8, 118.0
 
-Every x and y of a row of the table combine, so there are 28 ``VDD`` and 21
+Every x and y of a row of the table combine, so there are 28 ``VDD`` and 18
 ``VSS`` sites. The straps themselves are at 9.16 + 10.8 k um (``VDD``) and
 5.16 + 10.8 k um (``VSS``), and the sites move with them when the core width
-changes.
+changes. The table and the sign-off configuration's sources are written by
+``scripts/bump_sites.py`` from the floorplan database.
 
 Pins
 ====

@@ -347,13 +347,33 @@ controller resets would keep its state.
 No gate or isolation cell is placed in a lane's top-two update loop or in the
 reference path from lane to lane.
 
+Clock trees
+-----------
+
+Both trees are built by the flow's tree builder from ``BUFx12_ASAP7_75t_L``
+buffers, with clock wires estimated on M5 and routed on M4 to M7. The clock
+gates are sinks of the ``core_clk`` tree, and each gated clock net gets a tree
+of its own below its gate. The tree builder would put the six SRAMs on a tree
+of their own, clocked well ahead of the flip-flops around them. Their clock
+pins are therefore taken off the clock net before the tree is built and then
+joined to the net of the ungated tree whose arrival lies nearest 40 ps ahead
+of the earliest flip-flop that writes the SRAM, within 60 um of its clock
+pin. An SRAM needs 50 ps of input hold, which that lead covers in part, and
+its reads, the slower side, gain the same time. The port budgets count from
+the mean arrival of the built tree, so the constraints are read again after
+the tree is built and before timing repair.
+
 Scan
 ----
 
 Scan replaces every flip-flop but those of the reset synchronizers with
 ``SDFHx*`` cells, which have only an inverted output, so chains invert. There
 are 16 chains, stitched by location after global placement, with the
-``apb_clk`` flip-flops on chains of their own. Shift runs at 100 MHz on both
+``apb_clk`` flip-flops on chains of their own. Chains 0 to 14 each take a
+strip of the ``core_clk`` flip-flops from west to east, running north on the
+strip's west half and south on its east half. Within each half the
+flip-flops of one clock net follow each other, so that neighbours on a chain
+sit on the same branch of the tree and a shift path needs few hold buffers. Shift runs at 100 MHz on both
 clock ports with ``scan_en`` and ``scan_mode`` high. ``scan_in`` and
 ``scan_out`` are declared in the RTL, and ``scan_out`` is tied low until the
 chains are stitched.
