@@ -88,3 +88,53 @@ reason = "The element update overflows only when an entry reaches 40 bits. Every
 [power]
 sources.VDD = [["M9", 9.16, 10.00], ["M9", 9.16, 53.20], ["M9", 9.16, 96.40], ["M9", 9.16, 139.60], ["M9", 52.36, 10.00], ["M9", 52.36, 53.20], ["M9", 52.36, 96.40], ["M9", 52.36, 139.60], ["M9", 95.56, 10.00], ["M9", 95.56, 53.20], ["M9", 95.56, 96.40], ["M9", 95.56, 139.60], ["M9", 138.76, 10.00], ["M9", 138.76, 53.20], ["M9", 138.76, 96.40], ["M9", 138.76, 139.60], ["M9", 181.96, 10.00], ["M9", 181.96, 53.20], ["M9", 181.96, 96.40], ["M9", 181.96, 139.60], ["M9", 225.16, 10.00], ["M9", 225.16, 53.20], ["M9", 225.16, 96.40], ["M9", 225.16, 139.60], ["M9", 268.36, 10.00], ["M9", 268.36, 53.20], ["M9", 268.36, 96.40], ["M9", 268.36, 139.60]]
 sources.VSS = [["M9", 26.76, 31.60], ["M9", 26.76, 74.80], ["M9", 26.76, 118.00], ["M9", 69.96, 31.60], ["M9", 69.96, 74.80], ["M9", 69.96, 118.00], ["M9", 113.16, 31.60], ["M9", 113.16, 74.80], ["M9", 113.16, 118.00], ["M9", 156.36, 31.60], ["M9", 156.36, 74.80], ["M9", 156.36, 118.00], ["M9", 199.56, 31.60], ["M9", 199.56, 74.80], ["M9", 199.56, 118.00], ["M9", 242.76, 31.60], ["M9", 242.76, 74.80], ["M9", 242.76, 118.00]]
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts a transfer on PSEL alone and answers only in the access phase, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the block has no protected registers, and the interface document states that PPROT is ignored"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_port_reset_sync.stage_n", "u_core_reset_apb_sync.stage_n"]
+reason = "the core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage_n"]
+reason = "the APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_q"]
+stages = 3
+reason = "APB request into core_clk, a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack_q"]
+reason = "APB acknowledge into apb_clk, the other half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write", "u_apb_bridge.addr", "u_apb_bridge.strobe", "u_apb_bridge.wdata"]
+reason = "request fields, loaded before the request rises and held until the acknowledge falls; the core reads them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.rdata_hold", "u_apb_bridge.error_hold"]
+reason = "read data and error, loaded before the acknowledge rises and held until the request falls; the APB side reads them only after its acknowledge synchronizer"
