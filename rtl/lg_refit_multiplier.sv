@@ -32,14 +32,15 @@ module lg_refit_multiplier #(
   logic [57:0]         low_carry_next;
   logic [57:0]         high_sum_next;
   logic [57:0]         high_carry_next;
-  logic [57:0]         low_sum;
-  logic [57:0]         low_carry;
-  logic [57:0]         high_sum;
-  logic [57:0]         high_carry;
   logic [57:0]         final_sum_next;
   logic [57:0]         final_carry_next;
   logic [57:0]         final_sum;
   logic [57:0]         final_carry;
+  logic [29:0]         lower_product_next;
+  logic [28:0]         lower_product;
+  logic                lower_carry;
+  logic [57:29]        upper_sum;
+  logic [57:29]        upper_carry;
   logic                operand_clk;
   logic                partial_clk;
   logic                reduced_clk;
@@ -126,7 +127,17 @@ module lg_refit_multiplier #(
     compress_nine(high_rows, high_sum_next, high_carry_next);
   end
 
-  // rows 0 to 8 and 9 to 17 reduced to two carry-save pairs
+  // four to two
+  always_comb begin
+    logic [57:0] middle_sum;
+    logic [57:0] middle_carry;
+    middle_sum = low_sum_next ^ low_carry_next ^ high_sum_next;
+    middle_carry = majority(low_sum_next, low_carry_next, high_sum_next);
+    final_sum_next = middle_sum ^ middle_carry ^ high_carry_next;
+    final_carry_next = majority(middle_sum, middle_carry, high_carry_next);
+  end
+
+  // eighteen rows reduced to one carry-save pair
   lg_clock_gate u_gate_partial (
     .clk       (clk),
     .enable    (operand_valid),
@@ -135,21 +146,9 @@ module lg_refit_multiplier #(
   );
 
   always_ff @(posedge partial_clk) begin
-    low_sum <= low_sum_next;
-    low_carry <= low_carry_next;
-    high_sum <= high_sum_next;
-    high_carry <= high_carry_next;
+    final_sum <= final_sum_next;
+    final_carry <= final_carry_next;
     next_tag <= operand_tag;
-  end
-
-  // four to two
-  always_comb begin
-    logic [57:0] middle_sum;
-    logic [57:0] middle_carry;
-    middle_sum = low_sum ^ low_carry ^ high_sum;
-    middle_carry = majority(low_sum, low_carry, high_sum);
-    final_sum_next = middle_sum ^ middle_carry ^ high_carry;
-    final_carry_next = majority(middle_sum, middle_carry, high_carry);
   end
 
   lg_clock_gate u_gate_reduced (
@@ -159,13 +158,19 @@ module lg_refit_multiplier #(
     .gated_clk (reduced_clk)
   );
 
+  // The carry-propagate add is split at bit 29 over this stage and the next. A single 58-bit add was mapped
+  // as a carry chain longer than the cycle once the unit's area recovery had relaxed it.
+  assign lower_product_next = {1'b0, final_sum[28:0]} + {1'b0, final_carry[28:0]};
+
   always_ff @(posedge reduced_clk) begin
-    final_sum <= final_sum_next;
-    final_carry <= final_carry_next;
+    lower_product <= lower_product_next[28:0];
+    lower_carry <= lower_product_next[29];
+    upper_sum <= final_sum[57:29];
+    upper_carry <= final_carry[57:29];
     reduced_tag <= next_tag;
   end
 
-  // carry-propagate sum; the tag of the next product is visible a cycle ahead
+  // upper half; the tag of the next product is visible a cycle ahead
   assign pending_valid = reduced_valid;
   assign pending_tag = reduced_tag;
 
@@ -177,7 +182,7 @@ module lg_refit_multiplier #(
   );
 
   always_ff @(posedge product_clk) begin
-    product <= $signed(final_sum + final_carry);
+    product <= $signed({upper_sum + upper_carry + 29'(lower_carry), lower_product});
     out_tag <= reduced_tag;
   end
 

@@ -301,8 +301,9 @@ Datapath
      - structure
    * - multiplier
      - 18 x 40 signed, four stages: operand registers, two carry-save trees
-       of nine partial-product rows, a four-to-two reduction and the 58-bit
-       sum
+       of nine partial-product rows with a four-to-two reduction into one
+       carry-save pair, the low 29 bits of the sum with their carry, and the
+       high 29 bits
    * - accumulation
      - an addend register (the product shifted by 0, 17 or 34 bits, negated
        for a subtraction), then one 84-bit adder into a sum register or the
