@@ -370,32 +370,41 @@ ASAP7 LVT and RVT SS libraries, and times it with OpenSTA at 842 ps with
 
    * - figure
      - before pipelining
-     - now
+     - pipelined
+     - product add split
    * - cells
      - 18,229
      - 25,230
+     - 24,842
    * - flip-flops
      - 5,222
      - 5,915
+     - 5,809
    * - clock gates
      - 44
+     - 51
      - 51
    * - worst slack
      - -748 ps
      - -42 ps
+     - -4.8 ps
    * - total negative slack
      - -684 ns
      - -0.76 ns
+     - -5.2 ps
 
-The unit still misses the clock by a small margin. ABC maps the flattened
+The last column is from the run recorded in ``runs/placement-pipelining.rst``.
+The unit still misses the clock by a few picoseconds. ABC maps the flattened
 unit to one global delay and relaxes every shorter path to it, so the
-remaining failing paths (the divider step, the 84-bit accumulation, the sum
-of the two squares into q, the state machine, the operand magnitude and the
-58-bit product sum) fail by similar amounts, and which of them is worst
-changes from one synthesis to the next. The size is about 2.8 times the
-estimate of 9,000 cells in the plan. The carry-save multiplier is larger than
-the array that Yosys builds from a plain product, and the pipeline added
-about 700 flip-flops.
+remaining near-critical paths (the divider step, the 84-bit accumulation, the
+sum of the two squares into q, the state machine and the operand magnitude)
+end within a few picoseconds of each other, and which of them is worst
+changes from one synthesis to the next. Each half of the split product add
+is relaxed in the same way but ends 10 to 40 ps inside the clock.
+
+The size is about 2.8 times the estimate of 9,000 cells in the plan. The
+carry-save multiplier is larger than the array that Yosys builds from a plain
+product, and the pipeline added about 600 flip-flops.
 
 The matrix store and the sums are flip-flops because no SRAM is free in the
 refit slot and the unit has no second memory port.
