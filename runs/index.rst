@@ -59,3 +59,15 @@ are not reported before routing.
      - 0.194 (global placement)
      - not run
      - ``placement-refit-stage.rst``
+   * - 4
+     - 6c9c158
+     - 6
+     - detailed placement
+     - 88,320
+     - 12,274
+     - -43.2
+     - -17,241
+     - not run
+     - 0.193 (global placement)
+     - not run
+     - ``placement-pipelining.rst``

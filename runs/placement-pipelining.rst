@@ -143,3 +143,94 @@ Checks
 lock,design,bench,mutants`` passed with a transform latency of 65,536
 cycles and the same mutant result as before, 28 of 30 overall and 17 of 20
 in control logic, with no survivor in the multiplier.
+
+Run 4
+=====
+
+``make place FLOW_THREADS=4`` at commit 6c9c158, whose RTL is that of
+5243e81. Synthesis gave 88,320 cells (12,274 um2 of cells). The core came to
+280.69 x 140.94 um with a 34.95 um lane channel. ``check_place`` passed in
+both modes and ``check_floorplan`` passed. The run took 35 minutes on four
+threads.
+
+``make triage``, with ``scan_en`` free as the flow times it::
+
+   1376 failing endpoints, worst -43.2 ps, total -17241 ps
+   unit                      count    worst      total
+   u_refit                     556    -34.8      -6339
+   u_scorer                    263    -43.2      -5115
+   u_lane_array                387    -23.6      -3733
+   u_generator                  97    -38.9      -1572
+
+Of these endpoints 1,371 are scan enable pins. The scan enable paths of
+this placement are a little slower than those of run 3 (worst -43.2 against
+-41.1 ps), and more of them fail, although no scan logic changed. With ``scan_en`` held low the same database has five failing
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - slack (ps)
+     - path
+   * - ``u_scorer/u_rank.group_count[30]``
+     - -9.8
+     - from ``bit_index[0]``, which drives 105 loads through one buffer
+   * - ``u_match_ram`` ``addr_in[7]``, ``[0]``, ``[1]``, ``[2]``
+     - -7.1 to -0.7
+     - the scorer's slot increment, an eight-level carry chain, to the
+       match RAM address
+
+The product add is no longer near critical. Its worst endpoints after
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - run 3 (ps)
+     - run 4 (ps)
+   * - ``u_multiplier.product[57]`` to ``[52]``
+     - -35.4 to -67.9
+     - 154.6 or more
+   * - ``u_multiplier.lower_product``
+     -
+     - 148.1 or more
+   * - ``u_multiplier.lower_carry``
+     -
+     - 157.3
+
+.. list-table:: Placed setup timing at SS
+   :header-rows: 1
+
+   * - figure
+     - run 3
+     - run 4
+   * - WNS, ``scan_en`` free (ps)
+     - -67.9
+     - -43.2
+   * - TNS, ``scan_en`` free (ps)
+     - -7,829
+     - -17,241
+   * - failing endpoints, ``scan_en`` free
+     - 595
+     - 1,376
+   * - WNS, ``scan_en`` low (ps)
+     - -67.9
+     - -9.8
+   * - TNS, ``scan_en`` low (ps)
+     - -318.8
+     - -19.7
+   * - failing endpoints, ``scan_en`` low
+     - 8
+     - 5
+
+Open
+====
+
+The scan enable paths set the flow's figure. They need either a decision
+that ``scan_en`` is not timed at speed in ``func``, with its written reason,
+or a scan enable tree built for it, because 337 ps of input delay leaves
+about 410 ps for a net that reaches every flip-flop. The scorer's rank
+counter and the match RAM address, 10 ps or less, have not been changed.
+No clock tree, routing or sign-off timing has been run on this database.

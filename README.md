@@ -24,11 +24,11 @@ figure below is a sign-off figure.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | placed WNS -67.9 ps, TNS -7,829 ps (ideal clocks) | run 3, `runs/index.rst` |
+| clock | 842 ps at SS, 0.63 V, 100 C | placed WNS -43.2 ps, TNS -17,241 ps (ideal clocks, scan enable timed at speed); -9.8 ps and -19.7 ps with scan enable low | run 4, `runs/placement-pipelining.rst` |
 | hold at SS and FF | met | not run (no clock tree yet) | |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,439 synthesized cells at six lanes | run 3, `runs/trial-synthesis.rst` |
+| size | about 50,000 cells | 88,320 synthesized cells at six lanes | run 4, `runs/index.rst` |
 | SLVT share | at most 32% of cells | 19.1% after synthesis | run 2 |
 | outline | about 2:1, 53% starting utilization | 285.2 x 145.3 um (1.96:1), 53.0% | run 2 floorplan |
 | layers | signals M1 to M7, power M8 and M9 | flow set to M2 to M7 for signals | `flow/config.mk` |
