@@ -1,6 +1,6 @@
-==========================
-First clock trees (run 4)
-==========================
+=================
+First clock trees
+=================
 
 The first clock tree was built on run 3's placement with the tree builder's
 defaults apart from ``BUFx12_ASAP7_75t_L`` buffers, the SRAM clock pins held
