@@ -13,3 +13,11 @@ puts "pre_cts: [llength $::macro_clock_pins] macro clock pins held back from the
 
 # clock wires are estimated on M5, where the router puts them
 set_wire_rc -clock -layer M5
+
+# scan enable tree
+# The functional constraints hold scan_en low, so no repair so far has buffered its 16,000 loads. It is
+# buffered here with the case analysis lifted, for the shift mode's slew and timing, and legalized with the
+# tree's buffers.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
