@@ -373,7 +373,9 @@ are 16 chains, stitched by location after global placement, with the
 strip of the ``core_clk`` flip-flops from west to east, running north on the
 strip's west half and south on its east half. Within each half the
 flip-flops of one clock net follow each other, so that neighbours on a chain
-sit on the same branch of the tree and a shift path needs few hold buffers. Shift runs at 100 MHz on both
+sit on the same branch of the tree and a shift path needs few hold buffers. The
+functional constraints hold ``scan_en`` low, so the flow buffers its net
+separately, before the clock tree, for the shift mode's slew and timing. Shift runs at 100 MHz on both
 clock ports with ``scan_en`` and ``scan_mode`` high. ``scan_in`` and
 ``scan_out`` are declared in the RTL, and ``scan_out`` is tied low until the
 chains are stitched.

@@ -18,27 +18,38 @@ if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
 }
 puts "clock_report: $database, parasitics from $parasitics, slow corner"
 
-proc summary {label pins} {
+proc summary {label pins {outliers 0}} {
   set arrivals {}
+  set clocked {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+    if {[string is double -strict $arrival]} {
       lappend arrivals $arrival
+      lappend clocked $pin
     }
   }
   if {![llength $arrivals]} {
     puts [format "clock_report: %-28s no clocked pins" $label]
     return
   }
-  set arrivals [lsort -real $arrivals]
+  set sorted [lsort -real $arrivals]
   set total 0.0
-  foreach arrival $arrivals {
+  foreach arrival $sorted {
     set total [expr {$total + $arrival}]
   }
-  set mean [expr {$total / [llength $arrivals]}]
+  set mean [expr {$total / [llength $sorted]}]
   puts [format "clock_report: %-28s %6d pins  min %7.1f  mean %7.1f  max %7.1f  spread %6.1f ps" \
-    $label [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
-    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    $label [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  if {$outliers} {
+    set shown 0
+    foreach pin $clocked arrival $arrivals {
+      if {abs($arrival - $mean) > 30.0 && $shown < 8} {
+        puts [format "clock_report:     %+7.1f ps  %s" [expr {$arrival - $mean}] [get_full_name $pin]]
+        incr shown
+      }
+    }
+  }
 }
 
 # insertion delay at every register and macro clock pin
@@ -68,10 +79,10 @@ proc port_registers {ports direction} {
   }
   return $pins
 }
-summary "west inputs (desc_*)" [port_registers [get_ports desc_* -filter "direction == input"] in]
-summary "west output (desc_ready)" [port_registers desc_ready out]
-summary "east inputs (xfm_ready)" [port_registers xfm_ready in]
-summary "east outputs (xfm_*)" [port_registers [get_ports xfm_* -filter "direction == output"] out]
-summary "apb inputs" [port_registers [get_ports apb_* -filter "direction == input"] in]
-summary "apb outputs" [port_registers [get_ports apb_* -filter "direction == output"] out]
+summary "west inputs (desc_*)" [port_registers [get_ports desc_* -filter "direction == input"] in] 1
+summary "west output (desc_ready)" [port_registers desc_ready out] 1
+summary "east inputs (xfm_ready)" [port_registers xfm_ready in] 1
+summary "east outputs (xfm_*)" [port_registers [get_ports xfm_* -filter "direction == output"] out] 1
+summary "apb inputs" [port_registers [get_ports apb_* -filter "direction == input"] in] 1
+summary "apb outputs" [port_registers [get_ports apb_* -filter "direction == output"] out] 1
 report_clock_skew
