@@ -57,7 +57,9 @@ cores.
 
 Other targets: `make place` (flow through detailed placement), `make triage`
 (failing endpoints of the placed design by unit), `make cases` (regenerates
-the bench vectors from the model).
+the bench vectors from the model), `make scan-shift` (scan shift simulation
+of the final netlist through every chain, `SCAN_ODB` selects another
+database) and `make scan-shift-case` (its bad inputs, which must fail).
 
 Tools the project needs: `signoff`, the sign-off command, whose SIGNOFF PASS
 alone counts as signed off; OpenROAD-flow-scripts with OpenROAD and Yosys
