@@ -85,7 +85,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set flops {}
   set inverts 0
   set end ""
-  while {$net ne "NULL"} {
+  while 1 {
+    if {$net eq "NULL"} {
+      lappend problems "chain $chain is open after [llength $flops] flops"
+      break
+    }
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
       lappend problems "chain $chain has [llength $loads] scan loads after [llength $flops] flops"

@@ -42,7 +42,8 @@ yosys -q -p "$reads write_verilog -noattr $out/cells.v" >"$out/yosys.log" 2>&1 \
   || fail "yosys stopped, see $out/yosys.log"
 
 # The simulation runs in Verilator because Icarus needs minutes for every thousand shift cycles at this
-# size. Its C++ is built without optimization, which halves the build and costs about a second of run time.
+# size. Its C++ is built without optimization, which cuts the build from twelve minutes to four and costs
+# about a second of run time.
 verilator --binary --timing -j 2 --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --Mdir "$out/verilator" -o scan_shift \
