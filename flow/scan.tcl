@@ -98,9 +98,10 @@ proc scan_order {flops} {
     }
   }
 
-  # a chain must not end on a synchronizer's first stage, which would make the scan output a crossing
+  # A chain must not end on a synchronizer's first stage, which would make the scan output a crossing.
+  # Register names keep the escaped brackets of the netlist.
   set last [lindex $order end]
-  if {[llength $order] > 1 && [regexp {sync.*stage\[0\]} [$last getName]]} {
+  if {[llength $order] > 1 && [regexp {sync.*stage\\?\[0\\?\]} [$last getName]]} {
     set order [lreplace $order end-1 end $last [lindex $order end-1]]
   }
   return $order
