@@ -233,3 +233,15 @@ supply that is not connected. The case ``tests/cases/floorplan/crossed_bank.json
 moves and turns a bank, lifts the match RAM off its edge, moves a west pin to
 the north and raises the top routing layer, and the floorplan check must fail
 on it.
+
+``make utilization`` measures standard cells and macros over the core twice.
+At the start it takes the synthesized cell area with the core of
+``2_floorplan.odb`` and must lie within 1.5 points of 53%. At the end it takes
+the placed cells of ``6_final.odb`` with taps and without fill, and must not
+exceed 75%, because detailed routing of this block is not expected to be clean
+above that density. ``make slvt-share`` counts the SLVT cells (masters ending
+in ``_SL``) among the standard cells of the final database, fill and taps left
+out, against the specification's 32%. Their cases,
+``tests/cases/utilization/wide_core.json`` (a core 310 um wide) and
+``tests/cases/slvt/slvt_heavy.txt`` (4 SLVT cells in 9), must fail under
+``make utilization-case`` and ``make slvt-share-case``.

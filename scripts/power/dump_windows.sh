@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# usage: scripts/power/dump_windows.sh SIMULATOR PERIOD_NS WINDOWS DUMP_DIR
+# one workload run a window, side by side, each stopping at the end of its window
+set -euo pipefail
+
+simulator=$1
+period=$2
+windows=$3
+dumps=$4
+mkdir -p "$dumps"
+
+dump_window() {
+  local name=$1 start=$2 end=$3
+  local log=$dumps/$start-$end.log
+  "$simulator" +test=workload +period_ns="$period" +dump_start_ns="$start" +dump_end_ns="$end" \
+      +dump_file="$dumps/$start-$end.part" > "$log" 2>&1 &&
+    grep -q "^power_dump: " "$log" &&
+    ! grep -q "BENCH FAIL" "$log" &&
+    mv "$dumps/$start-$end.part" "$dumps/$start-$end.vcd" ||
+    { echo "dump_windows: $name window $start to $end ns failed, see $log"; return 1; }
+}
+
+pids=()
+while read -r name start end; do
+  if [ ! -s "$dumps/$start-$end.vcd" ]; then
+    dump_window "$name" "$start" "$end" &
+    pids+=($!)
+  fi
+done < <(grep -v '^ *#' "$windows")
+
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+exit $status
