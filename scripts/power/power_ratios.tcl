@@ -10,10 +10,10 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram_256x64 fakeram7_64x256} 
 }
 read_db $::env(POWER_ODB)
 read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
 
 # parasitics
 if {$::env(POWER_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(POWER_SPEF)
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -39,6 +39,8 @@ if {$::env(POWER_SPEF) ne ""} {
     incr failures
   }
 } else {
+  # Before the clock tree each clock is one unbuffered net, whose propagated slew would inflate the
+  # internal power of every register, so the clocks stay ideal.
   source $platform/setRC.tcl
   estimate_parasitics -placement
   puts "power_ratios: parasitics estimated from placement, a development figure only"

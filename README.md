@@ -59,6 +59,14 @@ Other targets: `make place` (flow through detailed placement), `make triage`
 (failing endpoints of the placed design by unit), `make cases` (regenerates
 the bench vectors from the model).
 
+The targets that the sign-off command does not measure have scripts of their
+own, each run on the final database and each with a bad-input case
+(`make NAME-case`) that must fail: `make power-ratios` (idle and half-load
+power against full load, from the gate-level workload run),
+`make utilization` (53% at the floorplan, at most 75% at the end) and
+`make slvt-share` (at most 32% SLVT cells). The power ratios rebuild the
+netlist in Verilator and take about 25 minutes.
+
 Tools the project needs: `signoff`, the sign-off command, whose SIGNOFF PASS
 alone counts as signed off; OpenROAD-flow-scripts with OpenROAD and Yosys
 (with `read_slang`); Verilator 5; Icarus Verilog; Python 3.11 with pytest.
