@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/power/dump_windows.sh SIMULATOR PERIOD_NS WINDOWS DUMP_DIR
-# one workload run a window, side by side, each stopping at the end of its window
+# one workload run a window, side by side, each stopping at the end of its window, and the clock periods
+# that each dump shows
 set -euo pipefail
 
 simulator=$1
@@ -16,6 +17,7 @@ dump_window() {
       +dump_file="$dumps/$start-$end.part" > "$log" 2>&1 &&
     grep -q "^power_dump: " "$log" &&
     ! grep -q "BENCH FAIL" "$log" &&
+    awk -f "$(dirname "$0")/clock_periods.awk" "$dumps/$start-$end.part" > "$dumps/$start-$end.clocks" &&
     mv "$dumps/$start-$end.part" "$dumps/$start-$end.vcd" ||
     { echo "dump_windows: $name window $start to $end ns failed, see $log"; return 1; }
 }

@@ -90,20 +90,14 @@ foreach name {idle full half} {
     incr failures
   }
 
-  # The bench must have run each clock at its SDC period. Pins on the port's own net carry the SDC's
-  # activity, not the dump's, so the fastest register clock pin that the dump annotated is compared.
+  # the bench must have run each clock at its SDC period
+  set file [open $::env(POWER_DUMPS)/$start-$end.clocks]
+  set periods [read $file]
+  close $file
   foreach clock {core_clk apb_clk} {
-    set fastest 0.0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      lassign [get_property $pin activity] density duty origin
-      if {$origin eq "vcd" && $density > $fastest} {
-        set fastest $density
-      }
-    }
-    set expected [expr {2.0 / [sta::time_ui_sta [get_property [get_clocks $clock] period]]}]
-    if {abs($fastest / $expected - 1.0) > 0.01} {
-      puts [format "power_ratios: FAIL %s registers toggle at most %.4g/s in the %s window, the SDC gives %.4g/s" \
-        $clock $fastest $name $expected]
+    set expected [sta::time_ui_sta [get_property [get_clocks $clock] period]]
+    if {![dict exists $periods $clock] || abs([dict get $periods $clock] * 1e-9 / $expected - 1.0) > 0.01} {
+      puts "power_ratios: FAIL $clock in the $name dump is not at its SDC period of [expr {$expected * 1e9}] ns"
       incr failures
     }
   }
