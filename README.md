@@ -29,13 +29,13 @@ figure below is a sign-off figure.
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
 | size | about 50,000 cells | 88,439 synthesized cells at six lanes | run 3, `runs/trial-synthesis.rst` |
-| SLVT share | at most 32% of cells | 19.1% after synthesis | run 2 |
+| SLVT share | at most 32% of cells | 15.0% of placed standard cells | run 3, `make slvt-share` |
 | outline | about 2:1, 53% starting utilization | 285.2 x 145.3 um (1.96:1), 53.0% | run 2 floorplan |
 | layers | signals M1 to M7, power M8 and M9 | flow set to M2 to M7 for signals | `flow/config.mk` |
 | port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; `signoff --early` passes sdc | CI |
 | static IR drop | 3% per rail | not run | |
-| idle power | at most 15% of full load | not run | |
-| half-load power | at most 70% of full load | not run | |
+| idle power | at most 15% of full load | not run on a routed database | `make power-ratios` |
+| half-load power | at most 70% of full load | not run on a routed database | `make power-ratios` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 
 Open items stand in `signoff/pending`.
