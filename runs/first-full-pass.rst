@@ -1,11 +1,13 @@
-=============================
+=======================
 First full pass (run 5)
-=============================
+=======================
 
-Run 5 is the first run from synthesis to GDS, at commit 95849ab with the
-RTL of the freeze. It took the scan enable low in the functional
-constraints, the chain order by clock gate, the macro clock choice and the
-scan enable tree of the runs before it (``clock-tree-first.rst``).
+Run 5 is the first run meant to reach GDS, at commit 95849ab with the RTL of
+the freeze. It took the scan enable low in the functional constraints, the
+chain order by clock gate, the macro clock choice and the scan enable tree
+of the runs before it (``clock-tree-first.rst``). It was stopped in detailed
+routing, in the second iteration, so no routed database, GDS or whole
+sign-off run exists yet.
 
 Placement
 =========
@@ -85,3 +87,88 @@ Global routing
 Global routing ended without overflow (M2 41%, M3 34%, M4 29% used), and
 repair on its parasitics added 53 buffers for setup and 512 hold buffers.
 The flow's worst setup slack at global route was +0.04 ps.
+
+Detailed routing
+================
+
+The router's first iteration took 78 minutes on 8 threads (part of it beside
+a CI run) and 34 GB, and left 63,206 violations::
+
+   Viol/Layer     M1     V1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl       0      0      0      0      0    415      0    199      0
+   EOL             0      0   1589      0    745      0    195      0     60
+   Metal Spacing 200      0    824      0   3713      0    469      0    634
+   Recheck        36      0  12841      0   7052      0   1263      0    175
+   Short           0      1   3409    130  16051     17    328     38    142
+   eolKeepOut      0      0   8604      0   1072      0    785      0    128
+
+The second iteration reached 10% in 6 minutes with the count still at
+63,206, so the router would have needed hours more, and the run was
+stopped. Wire length after the first iteration was 608,684 um, 83% of it
+on M2 to M4, and 3,600 um on M7.
+
+Most violations are shorts and spacing on M2 and M3, where the cells' pins
+are reached. Global routing used only 41% of M2 and 34% of M3, so the
+demand is local. Two causes are suspected and neither is confirmed yet.
+The power grid joins every M2 rail to each M9 strap of its supply through a
+via stack: 9,827 stacks (5,011 for ``VDD`` and 4,816 for ``VSS``), each a
+1.6 um wide array with pads on M3 to M8, every 0.54 um along each strap. A
+vertical M3 wire cannot pass such a column, so two columns of 1.6 um in
+every 10.8 um, 30% of M3, carry no signal, and pins beside them are harder
+to reach on M2. The placement also
+packs the lane channel and the scorer beside the macros. The router's
+violation map (``5_route_drc.rpt``) was not written, because the run did not
+end, and is the first thing to read in the next run, together with a
+router run limited to its first iteration
+(``DETAILED_ROUTE_END_ITERATION``) so that a database is always written.
+
+Checks on the globally routed database
+======================================
+
+The router changes no cell, so the netlist of ``5_1_grt.odb`` is the one a
+routed database would have. The sign-off command was run on it for the
+checks that need no wires (``--only size,gatesim,equiv,structure,crossings,
+placement,macros,grid`` and, separately, ``--only rtl``), with the database
+copied into place as the final one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, crossings, equiv, placement, macros
+     - pass
+   * - grid
+     - fail: 1,138 supply pins of buffers added by repair at global route
+       were on no net; ``flow/post_global_route.tcl`` now runs
+       ``global_connect`` at the end of that stage
+   * - rtl
+     - fail: 267 registers of ``u_scorer.u_rank`` (``kept``, ``remaining``,
+       ``group_count``, ``need_left``, ``bit_index``, ``phase``) differ from
+       the RTL in the check's random runs, and 317 further points stay
+       undecided; the cause is not found yet
+   * - gatesim
+     - {GATESIM}
+
+The project's own scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make scan-shift``
+     - pass: 16 chains of 84 to 1,083 flops, 3,251 cycles, 0 mismatches;
+       both bad inputs fail
+   * - ``make utilization``
+     - pass: 52.99% at the floorplan, 59.17% after global routing; the bad
+       input fails at 47.98%
+   * - ``make slvt-share``
+     - pass: 15,723 of 95,878 standard cells, 16.4%; the bad input fails
+   * - ``make xcheck``
+     - pass: no control output unknown after reset; unknown without one
+   * - ``make power-ratios``
+     - {POWER}
+
+Not run: the final report, GDS, the whole sign-off, and the power ratios
+with extracted parasitics.

@@ -2,9 +2,10 @@
 Runs
 ====
 
-One row a flow run, newest last. Timing is at the slow corner with ideal
-clocks, 5% derates and 25 ps of setup uncertainty, as the flow reports it
-after placement; sign-off has not timed any of these databases. Area is
+One row a flow run, newest last. Timing is at the slow corner with 5%
+derates and 25 ps of setup uncertainty, as the flow reports it: with ideal
+clocks after placement, and with the built tree and global-route parasitics
+at global route. Sign-off has not timed any of these databases. Area is
 standard-cell area from the synthesis report. Hold, overflow and DRC count
 are not reported before routing.
 
@@ -71,3 +72,16 @@ are not reported before routing.
      - 0.193 (global placement)
      - not run
      - ``placement-pipelining.rst``
+   * - 5
+     - 95849ab
+     - 6
+     - detailed routing, stopped in its second iteration
+     - 88,320
+     - 12,269
+     - -45.8 placed, +0.04 at global route
+     - -166 placed, 0 at global route
+     - met with 10 ps margin at global route (flow, SS and FF)
+     - 0 (global route)
+     - 63,206 after the router's first iteration
+     - ``clock-tree-first.rst``, ``first-full-pass.rst``
+

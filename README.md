@@ -8,34 +8,44 @@ least squares, and sends the transform to the warp engine exactly 65,536 core
 cycles after the frame ends. It is one flat ASAP7 block with six SRAMs,
 clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
-![placed layout](doc/images/placement.png)
+![layout after global routing](doc/images/layout.png)
 
-Placement of run 2 (six lanes, 285.2 x 145.3 um): lane array green, generator
-yellow, scorer cyan, refit magenta, match writer red, registers dark green,
-other logic grey. The picture is made by `scripts/layout_picture.tcl` from
-that run's `3_place.odb`.
+Run 5 after clock trees and global routing (die 285.01 x 145.26 um): lane
+array green, generator yellow, scorer cyan, refit magenta, match writer red,
+registers dark green, other logic grey. The picture is made by `make
+picture PICTURE_ODB=.../5_1_grt.odb`; the default is the final database.
 
-**Status: not signed off.** The RTL, reference model, testbench and the flow
-through detailed placement exist. Clock trees, routing, GDS and the whole
-sign-off run have not been made, so no timing, power, IR-drop, DRC or LVS
-figure below is a sign-off figure.
+**Status: not signed off.** Run 5 carried the frozen RTL through placement,
+clock trees and global routing, and was stopped in detailed routing with
+63,206 violations after the router's first iteration
+(`runs/first-full-pass.rst`). No routed database, GDS or whole sign-off run
+exists yet, so no sign-off timing, power, IR-drop, DRC or LVS figure is
+given below. The checks that need no wires were run on the globally routed
+database. Every miss stands in `signoff/pending` with its figure and cause.
+
+**RTL freeze** is declared at commit a86d9a6 with LANES = 6. The 53%
+starting utilization gives a die of 285.01 x 145.26 um, 41,401 um2 (core
+280.69 x 140.94 um). After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | placed WNS -43.2 ps, TNS -17,241 ps (ideal clocks, scan enable timed at speed); -9.8 ps and -19.7 ps with scan enable low | run 4, `runs/placement-pipelining.rst` |
-| hold at SS and FF | met | not run (no clock tree yet) | |
+| clock | 842 ps at SS, 0.63 V, 100 C | flow: placed WNS -45.8 ps, +0.02 ps after the clock tree, +0.04 ps at global route; not timed by sign-off (no routed database) | run 5, `runs/first-full-pass.rst` |
+| hold at SS and FF | met | flow: met with a 10 ps margin after the clock tree and at global route (4,880 hold buffers); not timed by sign-off | run 5 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,320 synthesized cells at six lanes | run 4, `runs/index.rst` |
-| SLVT share | at most 32% of cells | 15.0% of placed standard cells | run 3, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.2 x 145.3 um (1.96:1), 53.0% | run 2 floorplan |
-| layers | signals M1 to M7, power M8 and M9 | flow set to M2 to M7 for signals | `flow/config.mk` |
+| size | about 50,000 cells | 88,320 synthesized cells at six lanes | run 5, `runs/index.rst` |
+| SLVT share | at most 32% of cells | 16.4% of standard cells after global routing | run 5, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.01 x 145.26 um die (1.96:1), 52.99% at the floorplan, 59.17% after global routing | run 5, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | global routing on M2 to M7; power straps on M8 and M9 | `flow/config.mk`, `flow/pdn.tcl` |
 | port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; `signoff --early` passes sdc | CI |
-| static IR drop | 3% per rail | not run | |
-| idle power | at most 15% of full load | not run on a routed database | `make power-ratios` |
-| half-load power | at most 70% of full load | not run on a routed database | `make power-ratios` |
+| routing | clean | not finished: 63,206 violations after the router's first iteration | run 5 |
+| static IR drop | 3% per rail | not run (no routed database) | |
+| idle power | at most 15% of full load | {IDLE} | run 5, `make power-ratios` |
+| half-load power | at most 70% of full load | {HALF} | run 5, `make power-ratios` |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of run 5's netlist after global routing | `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
@@ -52,23 +62,27 @@ testbenches in Verilator, the four-state reset check in Icarus, the proof
 that every clock gate is open during the core reset, and `signoff run
 signoff/lucerne_gme.toml --only lock,design,bench,mutants,coverage`) and
 the flow through global placement with the placement and floorplan checks
-and their bad-input cases, then
-`signoff run --early` on the placed database. It takes about 40 minutes on 15
-cores.
+and their bad-input cases, then `signoff run --early` on the placed
+database. It takes about 40 minutes on 15 cores.
 
-Other targets: `make place` (flow through detailed placement), `make triage`
-(failing endpoints of the placed design by unit), `make cases` (regenerates
-the bench vectors from the model), `make scan-shift` (scan shift simulation
-of the final netlist through every chain, `SCAN_ODB` selects another
-database) and `make scan-shift-case` (its bad inputs, which must fail).
+`make signoff` rebuilds everything from a clean checkout to GDS (`make place
+cts route finish`, about two hours on 8 threads), reports the clock tree
+(`make clock-report`), runs the whole sign-off command and then the project's
+own scripts. Each of these scripts has a bad-input case (`make NAME-case`)
+that must fail:
 
-The targets that the sign-off command does not measure have scripts of their
-own, each run on the final database and each with a bad-input case
-(`make NAME-case`) that must fail: `make power-ratios` (idle and half-load
-power against full load, from the gate-level workload run),
-`make utilization` (53% at the floorplan, at most 75% at the end) and
-`make slvt-share` (at most 32% SLVT cells). The power ratios rebuild the
-netlist in Verilator and take about 25 minutes.
+| target | what it checks |
+| --- | --- |
+| `make xcheck` | four-state simulation in Icarus: no control output is unknown after reset |
+| `make scan-shift` | a pattern shifted through all 16 chains of the final netlist at 100 MHz |
+| `make utilization` | 53% at the floorplan, at most 75% at the end |
+| `make slvt-share` | at most 32% SLVT cells |
+| `make power-ratios` | idle and half-load standard-cell power against full load, from the gate-level workload run with extracted parasitics |
+
+Other targets: `make triage` (failing endpoints of the placed design by
+unit), `make cases` (regenerates the bench vectors from the model),
+`make views` (LEF and a timing model for each corner, written one corner a
+session), `make picture` (the layout picture above).
 
 Tools the project needs: `signoff`, the sign-off command, whose SIGNOFF PASS
 alone counts as signed off; OpenROAD-flow-scripts with OpenROAD and Yosys
@@ -82,11 +96,12 @@ abstracts.
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file, top `lucerne_gme` |
 | `model/` | bit-exact Python reference model and vector generators |
-| `tb/` | top-level testbench, unit testbenches, plain-write SRAM models |
+| `tb/` | top-level testbench, unit testbenches, plain-write SRAM models, scan and power benches |
 | `tests/` | pytest tests and generated vectors (`tests/cases/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan script |
-| `scripts/` | unit test and timing scripts, placement checks, triage, picture |
+| `scripts/` | unit test and timing scripts, placement and clock reports, own checks, picture |
+| `mk/` | make targets of the scan and power scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table and run records |
