@@ -137,7 +137,8 @@ copied into place as the final one:
    * - check
      - result
    * - size, structure, crossings, equiv, placement, macros
-     - pass
+     - pass (synthesized netlist 88,314 cells, die 41,401 um2, placed cell
+       area 14,718 um2)
    * - grid
      - fail: 1,138 supply pins of buffers added by repair at global route
        were on no net; ``flow/post_global_route.tcl`` now runs
@@ -148,7 +149,8 @@ copied into place as the final one:
        the RTL in the check's random runs, and 317 further points stay
        undecided; the cause is not found yet
    * - gatesim
-     - {GATESIM}
+     - pass: every bench run on the synthesized and on this netlist, from three
+       random starts and from all ones (14 items, 13 minutes)
 
 The project's own scripts on the same database:
 
@@ -168,7 +170,10 @@ The project's own scripts on the same database:
    * - ``make xcheck``
      - pass: no control output unknown after reset; unknown without one
    * - ``make power-ratios``
-     - {POWER}
+     - development figures with placement parasitics, since the script extracts
+       only routed databases: idle 2.725 mW, full load 20.063 mW, half load
+       11.556 mW of standard-cell power (macros 19.94 mW left out), so 13.6%
+       and 57.6%; 97.9% of pins annotated
 
 Not run: the final report, GDS, the whole sign-off, and the power ratios
 with extracted parasitics.

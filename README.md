@@ -43,8 +43,8 @@ report, a review or a failing test.
 | port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; `signoff --early` passes sdc | CI |
 | routing | clean | not finished: 63,206 violations after the router's first iteration | run 5 |
 | static IR drop | 3% per rail | not run (no routed database) | |
-| idle power | at most 15% of full load | {IDLE} | run 5, `make power-ratios` |
-| half-load power | at most 70% of full load | {HALF} | run 5, `make power-ratios` |
+| idle power | at most 15% of full load | 13.6% (2.73 of 20.06 mW) after global routing, with placement parasitics, a development figure | run 5, `make power-ratios` |
+| half-load power | at most 70% of full load | 57.6% (11.56 of 20.06 mW), same conditions | run 5, `make power-ratios` |
 | scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of run 5's netlist after global routing | `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
