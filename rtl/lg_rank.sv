@@ -66,8 +66,12 @@ module lg_rank (
   // radix selection: the ones of a key bit are counted, then kept whole when
   // they cover what is still needed, or taken and the rest searched further.
   // The count needed never reaches zero, and one candidate is left at the end.
+  // The phase is reset although start sets it, because synthesis recodes it
+  // and a reset gives the recoded register a known start.
   always_ff @(posedge rank_clk) begin
-    if (start) begin
+    if (rst) begin
+      phase <= COUNT_GROUPS;
+    end else if (start) begin
       remaining <= candidates;
       kept <= '0;
       need_left <= need;
