@@ -96,7 +96,7 @@ chip's bump map must place a bump of each supply over these sites or closer
 together. The drop budget is 3% of the supply in each rail, with the SRAM
 power estimates of the specification.
 
-.. list-table:: Bump sites (die 285.01 x 145.26 um, coordinates from its lower left corner)
+.. list-table:: Bump sites (die 285.17 x 145.26 um, coordinates from its lower left corner)
    :header-rows: 1
 
    * - supply

@@ -175,5 +175,15 @@ The project's own scripts on the same database:
        11.556 mW of standard-cell power (macros 19.94 mW left out), so 13.6%
        and 57.6%; 97.9% of pins annotated
 
+The rtl failure comes from the rank unit's ``phase`` register, which has no
+reset because ``start`` sets it. Synthesis recodes it from two bits to four
+(one-hot), and without a reset state the check cannot pair the recoded
+bits with the RTL's, so every register whose next state reads the phase
+differs. Commit 5c0e3e6 gives the phase a synchronous reset. On the
+floorplan database of that RTL, ``signoff --only rtl`` then passes, with 70
+of 50,103 compare points resting on 20,000 random cycles. The bench,
+coverage and mutant checks pass on that RTL with the same five survivors.
+Run 5's database was not rebuilt with it.
+
 Not run: the final report, GDS, the whole sign-off, and the power ratios
 with extracted parasitics.

@@ -23,10 +23,13 @@ exists yet, so no sign-off timing, power, IR-drop, DRC or LVS figure is
 given below. The checks that need no wires were run on the globally routed
 database. Every miss stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit a86d9a6 with LANES = 6. The 53%
-starting utilization gives a die of 285.01 x 145.26 um, 41,401 um2 (core
-280.69 x 140.94 um). After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
+**RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
+starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
+280.85 x 140.94 um, from that commit's synthesis and floorplan). After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test. Run 5 was made just before the freeze's last change, a reset on the
+rank unit's phase register that the sign-off rtl check called for
+(`runs/first-full-pass.rst`).
 
 ## Targets and results
 
