@@ -15,8 +15,8 @@ array green, generator yellow, scorer cyan, refit magenta, match writer red,
 registers dark green, other logic grey. The picture is made by `make
 picture PICTURE_ODB=.../5_1_grt.odb`; the default is the final database.
 
-**Status: not signed off.** Run 5 carried the frozen RTL through placement,
-clock trees and global routing, and was stopped in detailed routing with
+**Status: not signed off.** Run 5 carried the RTL through placement, clock
+trees and global routing, and was stopped in detailed routing with
 63,206 violations after the router's first iteration
 (`runs/first-full-pass.rst`). No routed database, GDS or whole sign-off run
 exists yet, so no sign-off timing, power, IR-drop, DRC or LVS figure is
