@@ -187,3 +187,15 @@ Run 5's database was not rebuilt with it.
 
 Not run: the final report, GDS, the whole sign-off, and the power ratios
 with extracted parasitics.
+
+Next
+====
+
+The next run starts from the frozen RTL. Before it, the router's map of
+violations is to be read from a run limited to its first iteration, so that
+a database and ``5_route_drc.rpt`` are always written. The power grid's
+M2-to-M9 stacks are the first suspect: joining the rails to the M9 straps
+through fewer, narrower stacks, or through an M3 and M4 level of the grid
+below the straps, would give the M3 columns back. The first iteration's 78
+minutes and 34 GB also set the budget for a whole run on this machine.
+
