@@ -47,7 +47,7 @@ REPORTS = $(WORK)/reports/asap7/lucerne_gme/base
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # the stages depend on each other through files that make cannot see, so the flow never runs in parallel jobs
 # runs repeat exactly only at a fixed thread count
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 

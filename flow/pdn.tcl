@@ -14,10 +14,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 2.35 -pitch 10.8 -offset 4.955 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 10.8 -offset 3.0 -extend_to_boundary
 
-# The rails reach M9 by via stacks, so M3 to M7 keep their tracks. The cut pitches keep the V6 and V8 arrays at
-# the deck's spacing.
+# The rails reach M9 by via stacks, so M3 to M7 keep their tracks. A stack as wide as the strap would close 30%
+# of the vertical tracks on M3, M5 and M7, so each stack is one cut wide. The cut pitches keep the V6 and V8
+# arrays at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros
