@@ -152,8 +152,12 @@ between them, so M3 to M7 carry only the stacks.
      - 1.6, 2.4, 10.8
 
 An M8 strap over a rail would block the via stacks of the other supply's
-rails beneath it, so the M8 straps are narrow and lie between rails. The
-macros' M4 supply pins meet the M9 straps through stacks. The grid is fed at
+rails beneath it, so the M8 straps are narrow and lie between rails. Each
+rail meets each M9 strap of its supply through a stack one cut wide, whose
+pads take one track on M3 to M7. Stacks as wide as the strap closed 30% of
+the vertical tracks on M3, M5 and M7, and the router could not finish among
+them (run 5, ``runs/first-full-pass.rst``). The macros' M4 supply pins meet
+the M9 straps through stacks. The grid is fed at
 the bump sites given in the integration notes.
 
 Port budgets
