@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/macro_clocks.tcl
+source $::env(PROJECT_ROOT)/flow/port_clocks.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
