@@ -230,11 +230,16 @@ detailed_placement
 
 # gate clock pins
 # A gate sits ahead of its flops by its own delay, so its clock pin goes where the gate and its latest flop
-# lie either side of the mean, if an ungated net within reach comes nearer that than its leaf.
+# lie either side of the mean, if an ungated net within reach comes nearer that than its leaf. A net takes
+# at most three gates, since each adds a load that moves its arrival.
 set delays [dict create]
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   estimate_parasitics -placement
   set candidates [clock_candidates]
+  set taps [dict create]
+  foreach gate $gates {
+    dict incr taps [[$gate findITerm CLK] getNet]
+  }
   foreach gate $gates {
     set latest 0.0
     foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -247,8 +252,17 @@ foreach pass {1 2} {
     dict set delays $gate [expr {$latest - $arrival}]
     set target [expr {$mean - [dict get $delays $gate] / 2}]
     lassign [$clock getAvgXY] found x y
-    set best [nearest_clock_net $candidates $root $x $y $target 60000]
+    set open {}
+    foreach candidate $candidates {
+      set net [lindex $candidate 0]
+      if {![dict exists $taps $net] || [dict get $taps $net] < 3} {
+        lappend open $candidate
+      }
+    }
+    set best [nearest_clock_net $open $root $x $y $target 60000]
     if {$best ne "" && abs([lindex $best 1] - $target) + 5 < abs($arrival - $target)} {
+      dict incr taps [$clock getNet] -1
+      dict incr taps [lindex $best 0]
       $clock disconnect
       $clock connect [lindex $best 0]
     }
