@@ -85,3 +85,15 @@ are not reported before routing.
      - 63,206 after the router's first iteration
      - ``clock-tree-first.rst``, ``first-full-pass.rst``
 
+   * - 6
+     - c001064
+     - 6
+     - detailed routing, stopped in its fourth iteration
+     - 88,309
+     - 12,285
+     - not measured placed, +0.77 at global route
+     - 0 at global route
+     - met with 10 ps margin at global route (flow, SS and FF)
+     - 0 (global route)
+     - 30,991 after the first iteration, 3,193 after the third
+     - ``rail-stacks.rst``

@@ -15,13 +15,17 @@ array green, generator yellow, scorer cyan, refit magenta, match writer red,
 registers dark green, other logic grey. The picture is made by `make
 picture PICTURE_ODB=.../5_1_grt.odb`; the default is the final database.
 
-**Status: not signed off.** Run 5 carried the RTL through placement, clock
-trees and global routing, and was stopped in detailed routing with
-63,206 violations after the router's first iteration
-(`runs/first-full-pass.rst`). No routed database, GDS or whole sign-off run
-exists yet, so no sign-off timing, power, IR-drop, DRC or LVS figure is
-given below. The checks that need no wires were run on the globally routed
-database. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** No run has finished detailed routing yet, so no
+routed database, GDS or whole sign-off run exists, and no sign-off timing,
+power, IR-drop, DRC or LVS figure is given below. Run 5 was stopped in the
+router's second iteration with 63,206 violations after its first
+(`runs/first-full-pass.rst`). Run 6, with one-cut via stacks from the rails
+to the M9 straps, came down to 3,193 after the third iteration, and was
+stopped because 1,077 of them were faults of the supply stacks' pad shapes,
+which the router cannot mend and the power grid script now squares
+(`runs/rail-stacks.rst`). The checks that need no wires pass on run 6's
+globally routed database. Every miss stands in `signoff/pending` with its
+figure and cause.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -35,16 +39,16 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | flow: placed WNS -45.8 ps, +0.02 ps after the clock tree, +0.04 ps at global route; not timed by sign-off (no routed database) | run 5, `runs/first-full-pass.rst` |
-| hold at SS and FF | met | flow: met with a 10 ps margin after the clock tree and at global route (4,880 hold buffers); not timed by sign-off | run 5 |
+| clock | 842 ps at SS, 0.63 V, 100 C | flow: +0.52 ps after the clock tree, +0.77 ps at global route (run 5 placed at -45.8 ps); not timed by sign-off (no routed database) | run 6, `runs/rail-stacks.rst` |
+| hold at SS and FF | met | flow: met with a 10 ps margin after the clock tree and at global route (5,910 hold buffers); not timed by sign-off | run 6 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,320 synthesized cells at six lanes | run 5, `runs/index.rst` |
+| size | about 50,000 cells | 88,309 synthesized cells at six lanes | run 6, `runs/index.rst` |
 | SLVT share | at most 32% of cells | 16.4% of standard cells after global routing | run 5, `make slvt-share` |
 | outline | about 2:1, 53% starting utilization | 285.01 x 145.26 um die (1.96:1), 52.99% at the floorplan, 59.17% after global routing | run 5, `make utilization` |
 | layers | signals M1 to M7, power M8 and M9 | global routing on M2 to M7; power straps on M8 and M9 | `flow/config.mk`, `flow/pdn.tcl` |
 | port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; `signoff --early` passes sdc | CI |
-| routing | clean | not finished: 63,206 violations after the router's first iteration | run 5 |
+| routing | clean | not finished: 3,193 violations after the router's third iteration, 1,077 of them on supply stack pads | run 6, `runs/rail-stacks.rst` |
 | static IR drop | 3% per rail | not run (no routed database) | |
 | idle power | at most 15% of full load | 13.6% (2.73 of 20.06 mW) after global routing, with placement parasitics, a development figure | run 5, `make power-ratios` |
 | half-load power | at most 70% of full load | 57.6% (11.56 of 20.06 mW), same conditions | run 5, `make power-ratios` |
@@ -69,7 +73,7 @@ and their bad-input cases, then `signoff run --early` on the placed
 database. It takes about 40 minutes on 15 cores.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make place
-cts route finish`, about two hours on 8 threads), reports the clock tree
+cts route finish`, on 12 threads; run 6's router had not finished after two hours), reports the clock tree
 (`make clock-report`), runs the whole sign-off command and then the project's
 own scripts. Each of these scripts has a bad-input case (`make NAME-case`)
 that must fail:
