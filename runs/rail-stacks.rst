@@ -90,8 +90,9 @@ Checks on the globally routed database
 The checks that need no wires were run with ``signoff run --only
 size,gatesim,equiv,rtl,structure,crossings,placement,macros,grid`` on
 ``5_1_grt.odb`` copied into place as the final database. Size, structure,
-crossings, equiv, placement, macros and grid passed (each reported only
-that its pending row no longer had a failing item). Grid now passes, since
+crossings, equiv, placement, macros, grid and gatesim passed (each reported
+only that its pending row no longer had a failing item); gatesim took 37
+minutes beside the router. Grid now passes, since
 the buffers that repair adds at global route are joined to the supplies.
 
 Port registers
