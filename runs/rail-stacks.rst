@@ -90,9 +90,11 @@ Checks on the globally routed database
 The checks that need no wires were run with ``signoff run --only
 size,gatesim,equiv,rtl,structure,crossings,placement,macros,grid`` on
 ``5_1_grt.odb`` copied into place as the final database. Size, structure,
-crossings, equiv, placement, macros, grid and gatesim passed (each reported
-only that its pending row no longer had a failing item); gatesim took 37
-minutes beside the router. Grid now passes, since
+crossings, equiv, rtl, placement, macros, grid and gatesim passed (each
+reported only that its pending row no longer had a failing item); gatesim
+took 37 minutes and rtl 49 beside the router, and rtl left 75 of 50,103
+compare points to 20,000 random cycles. The synthesized netlist has 88,303
+cells, the die 41,424 um2 and the placed cells 14,812 um2. Grid now passes, since
 the buffers that repair adds at global route are joined to the supplies.
 
 Port registers
