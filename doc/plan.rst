@@ -363,6 +363,17 @@ its reads, the slower side, gain the same time. The port budgets count from
 the mean arrival of the built tree, so the constraints are read again after
 the tree is built and before timing repair.
 
+A register on a port path must clock near that mean arrival. A clock gate
+whose enable comes from a port is such a register, and the tree builder
+puts it ahead of its own flip-flops by the depth of the subtree below it
+(166 ps for the west port's input gate in run 6). After the tree is built,
+the buffers below each such gate are moved above it, and a copy of the gate
+(``ICGx8DC_ASAP7_75t_L``) at each leaf drives at most 24 flip-flops within
+30 um directly. The west input gate becomes 40 copies and the east data gate
+8, all with the enable and test enable of the original. A single port
+flip-flop far from the mean is moved to the clock net whose arrival brings
+it nearest.
+
 Scan
 ----
 
