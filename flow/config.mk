@@ -43,7 +43,6 @@ FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_pads.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 

@@ -97,3 +97,15 @@ are not reported before routing.
      - 0 (global route)
      - 30,991 after the first iteration, 3,193 after the third
      - ``rail-stacks.rst``
+   * - 7
+     - 9004bda
+     - 6
+     - detailed routing, stopped in its second iteration
+     - 88,309
+     - 12,285
+     - +0.04 at global route
+     - 0 at global route
+     - met with 10 ps margin at global route (flow, SS and FF)
+     - 0 (global route)
+     - 31,157 after the first iteration
+     - ``stack-pads.rst``

@@ -66,19 +66,14 @@ kind that run 5 did not have::
    eolKeepOut           0    579      0    112      0     74      0      9      0      6      0
 
 The Rect Only count stayed at exactly 201 on M4 and 876 on M6 from the
-first iteration to the third. M4 to M7 carry the kit's ``LEF58_RECTONLY``
-rule, and inside a one-cut stack the two vias that meet on M6 have
-enclosures of different shape (0.046 x 0.054 um from the V5 via and
-0.054 x 0.032 um from the V6 via), so their union is a cross. The macro
-stacks have the same fault where a one-cut V5 meets a five-cut V6 array.
-These are supply shapes, which the router never changes, so it would have
-spent its remaining 61 iterations on them. The run was stopped in the
-fourth iteration, and no routed database was written.
-
-``flow/pdn_pads.tcl``, run after the grid is built, now adds the bounding box
-of the two enclosures as a shape of its own wherever they do not already
-form a rectangle: 26,231 pads on this floorplan, 0.054 um square on M6 in the
-core. The next run checks that the Rect Only faults are gone.
+first iteration to the third, so the router does not mend them, and it
+would have spent its remaining 61 iterations on them. The run was stopped
+in the fourth iteration, and no routed database was written. Inside a
+one-cut stack the two vias that meet on M6 have enclosures of different
+shape (0.046 x 0.054 um from the V5 via and 0.054 x 0.032 um from the V6
+via), so their union is a cross, and M4 to M7 carry the kit's
+``LEF58_RECTONLY`` rule. Run 7 squared those pads and kept exactly the same
+Rect Only counts, so that is not their cause (``stack-pads.rst``).
 
 The M2 faults left after the third iteration lie where the cells' pins are
 reached. No violation map was written, since the router writes its first

@@ -20,12 +20,13 @@ routed database, GDS or whole sign-off run exists, and no sign-off timing,
 power, IR-drop, DRC or LVS figure is given below. Run 5 was stopped in the
 router's second iteration with 63,206 violations after its first
 (`runs/first-full-pass.rst`). Run 6, with one-cut via stacks from the rails
-to the M9 straps, came down to 3,193 after the third iteration, and was
-stopped because 1,077 of them were faults of the supply stacks' pad shapes,
-which the router cannot mend and the power grid script now squares
-(`runs/rail-stacks.rst`). The checks that need no wires pass on run 6's
-globally routed database. Every miss stands in `signoff/pending` with its
-figure and cause.
+to the M9 straps, came down to 3,193 after the third iteration, but 1,102
+Rect Only faults on M4 to M6 never moved, and it was stopped
+(`runs/rail-stacks.rst`). Run 7 added copies of the port clock gates and
+showed that those faults do not come from the stacks' pad shapes; their
+cause is not found yet (`runs/stack-pads.rst`). The checks that need no
+wires pass on run 6's globally routed database. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -48,11 +49,11 @@ rank unit's phase register that the sign-off rtl check called for
 | outline | about 2:1, 53% starting utilization | 285.01 x 145.26 um die (1.96:1), 52.99% at the floorplan, 59.17% after global routing | run 5, `make utilization` |
 | layers | signals M1 to M7, power M8 and M9 | global routing on M2 to M7; power straps on M8 and M9 | `flow/config.mk`, `flow/pdn.tcl` |
 | port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; `signoff --early` passes sdc | CI |
-| routing | clean | not finished: 3,193 violations after the router's third iteration, 1,077 of them on supply stack pads | run 6, `runs/rail-stacks.rst` |
+| routing | clean | not finished: 3,193 violations after the router's third iteration, 1,102 of them Rect Only faults that it does not mend | run 6, `runs/rail-stacks.rst` |
 | static IR drop | 3% per rail | not run (no routed database) | |
-| idle power | at most 15% of full load | 13.6% (2.73 of 20.06 mW) after global routing, with placement parasitics, a development figure | run 5, `make power-ratios` |
-| half-load power | at most 70% of full load | 57.6% (11.56 of 20.06 mW), same conditions | run 5, `make power-ratios` |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of run 5's netlist after global routing | `make scan-shift` |
+| idle power | at most 15% of full load | 15.6% (3.23 of 20.72 mW) after global routing, with placement parasitics, a development figure; 13.6% in run 5, before the port clock gate copies | run 7, `make power-ratios` |
+| half-load power | at most 70% of full load | 58.9% (12.20 of 20.72 mW), same conditions | run 7, `make power-ratios` |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of run 7's netlist after global routing | `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
