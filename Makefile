@@ -125,8 +125,15 @@ clean-flow:
 cts:
 	$(ORFS) do-cts
 
-route:
-	$(ORFS) do-route
+# global routing, then the detailed router from the globally routed database, so that a change to the detailed
+# router's settings or hook does not route again globally
+route: global-route detail-route
+
+global-route:
+	$(ORFS) do-5_1_grt
+
+detail-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) do-finish do-gds
@@ -147,7 +154,7 @@ SIGNOFF_OUT ?= build/signoff/lucerne_gme
 OWN_CHECKS = xcheck scan-shift scan-shift-case utilization utilization-case slvt-share slvt-share-case \
 	power-ratios power-ratios-case
 
-.PHONY: signoff signoff-flow signoff-run signoff-own cts route finish clock-report
+.PHONY: signoff signoff-flow signoff-run signoff-own cts route global-route detail-route finish clock-report
 
 signoff:
 	$(MAKE) signoff-flow
