@@ -164,8 +164,10 @@ signoff-flow: place
 	$(MAKE) cts route finish
 	$(MAKE) clock-report CLOCK_ODB=$(RESULTS)/6_final.odb
 
+# the whole run writes its figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 12
 signoff-run:
-	signoff run signoff/lucerne_gme.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/lucerne_gme.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 
 signoff-own:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -10,7 +10,11 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  # signal wiring on M4 to M7 only, since M2 and M3 would hide the units and M8 and M9 hold the grid
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  foreach layer {M1 V1 M2 V2 M3 V3 V7 M8 V8 M9} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
 
