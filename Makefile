@@ -152,7 +152,7 @@ clock-report:
 # scripts. Every step runs even when an earlier check fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/lucerne_gme
 OWN_CHECKS = xcheck scan-shift scan-shift-case utilization utilization-case slvt-share slvt-share-case \
-	power-ratios power-ratios-case
+	power-ratios power-ratios-case power-ratios-parasitics-case
 
 .PHONY: signoff signoff-flow signoff-run signoff-own cts route global-route detail-route finish clock-report
 

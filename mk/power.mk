@@ -1,4 +1,4 @@
-.PHONY: power-ratios power-ratios-case utilization utilization-case slvt-share slvt-share-case
+.PHONY: power-ratios power-ratios-case power-ratios-parasitics-case utilization utilization-case slvt-share slvt-share-case
 
 POWER_ODB ?= $(RESULTS)/6_final.odb
 POWER_SDC = constraints/lucerne_gme_func.sdc
@@ -65,6 +65,12 @@ power-ratios-case:
 	! $(MAKE) --no-print-directory power-ratios POWER_WINDOWS=tests/cases/power/swapped_windows.txt \
 		POWER_LOG=$(POWER_RUN)/power-case.log
 	grep -q "^power_ratios: idle over full .*: FAIL" $(POWER_RUN)/power-case.log
+
+# parasitics of one net alone must fail on the annotation
+power-ratios-parasitics-case:
+	! $(MAKE) --no-print-directory power-ratios POWER_SPEF=tests/cases/power/one_net.spef \
+		POWER_LOG=$(POWER_RUN)/power-parasitics-case.log
+	grep -q "^power_ratios: FAIL more than 1% of the nets have no parasitics" $(POWER_RUN)/power-parasitics-case.log
 
 FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 FINAL_ODB ?= $(RESULTS)/6_final.odb

@@ -23,11 +23,21 @@ if {$::env(POWER_SPEF) ne ""} {
     exit 1
   }
 
-  # cell outputs that drive no net are listed too, and need no parasitics
+  # Drivers with no load are listed too: the tree's dummy loads and the unread inputs. Their nets have no
+  # wire, so there is nothing to annotate.
   set unannotated 0
   foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $text] {
     set pin [get_pins -quiet $driver]
-    if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $driver]]} {
+      set net [get_nets -quiet $driver]
+    } else {
+      incr unannotated
+      continue
+    }
+    if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
       continue
     }
     incr unannotated
