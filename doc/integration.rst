@@ -138,7 +138,9 @@ Pins
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - M5
 
-The west port abuts the feature extractor, so its pins are spread over the
+Each pin is one minimum wire wide (0.032 um on M6, 0.024 um on M4 and M5),
+centred on a routing track, and reaches 0.2 um into the block from the die
+edge. The west port abuts the feature extractor, so its pins are spread over the
 whole west edge and its drivers see 4 fF. The east port crosses a channel to
 the warp engine and is budgeted for 20 fF. Signals of the block use M2 to M7.
 

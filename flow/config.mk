@@ -65,8 +65,8 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pin_shapes.tcl
-# Three router iterations, with a marker report after each: runs 6 and 7 spent 42 to 52 minutes an iteration
-# at 12 threads, and their later iterations gained little, so the routed database comes within a working day.
+# Router iterations 0 to 3, with a marker report after each: runs 6 and 7 spent 42 to 52 minutes an iteration
+# at 12 threads, so the routed database comes within a working day.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -drc_report_iter_step 1 -verbose 1
 # The platform has no diode cell, so repair after detailed routing can only route again: one round at most.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

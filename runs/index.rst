@@ -5,9 +5,10 @@ Runs
 One row a flow run, newest last. Timing is at the slow corner with 5%
 derates and 25 ps of setup uncertainty, as the flow reports it: with ideal
 clocks after placement, and with the built tree and global-route parasitics
-at global route. Sign-off has not timed any of these databases. Area is
-standard-cell area from the synthesis report. Hold, overflow and DRC count
-are not reported before routing.
+at global route. Run 8's final database is timed by the sign-off command
+instead, with its own extraction, at SS. Area is standard-cell area from
+the synthesis report. Hold, overflow and DRC count are not reported before
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,15 @@ are not reported before routing.
      - 0 (global route)
      - 31,157 after the first iteration
      - ``stack-pads.rst``
+   * - 8
+     - 27e5dcf (run 7's database up to global routing)
+     - 6
+     - GDS and a whole sign-off run (router capped at four iterations)
+     - 88,309
+     - 12,285
+     - -3.8 (sign-off, SS)
+     - -3.8 (sign-off, SS)
+     - -36.6 ps at SS on scan_in[0] (sign-off, 3 endpoints at most)
+     - 0 (global route)
+     - 71 after the fourth iteration, 29,946 after the first
+     - ``pin-shapes.rst``

@@ -8,25 +8,23 @@ least squares, and sends the transform to the warp engine exactly 65,536 core
 cycles after the frame ends. It is one flat ASAP7 block with six SRAMs,
 clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
-![layout after global routing](doc/images/layout.png)
+![routed layout](doc/images/layout.png)
 
-Run 5 after clock trees and global routing (die 285.01 x 145.26 um): lane
-array green, generator yellow, scorer cyan, refit magenta, match writer red,
-registers dark green, other logic grey. The picture is made by `make
-picture PICTURE_ODB=.../5_1_grt.odb`; the default is the final database.
+Run 8's final database (die 285.17 x 145.26 um): lane array green,
+generator yellow, scorer cyan, refit magenta, match writer red, registers
+dark green, other logic grey, with the signal wiring on M4 to M7 drawn over
+them. The picture is made by `make picture`.
 
-**Status: not signed off.** No run has finished detailed routing yet, so no
-routed database, GDS or whole sign-off run exists, and no sign-off timing,
-power, IR-drop, DRC or LVS figure is given below. Run 5 was stopped in the
-router's second iteration with 63,206 violations after its first
-(`runs/first-full-pass.rst`). Run 6, with one-cut via stacks from the rails
-to the M9 straps, came down to 3,193 after the third iteration, but 1,102
-Rect Only faults on M4 to M6 never moved, and it was stopped
-(`runs/rail-stacks.rst`). Run 7 added copies of the port clock gates and
-showed that those faults do not come from the stacks' pad shapes; their
-cause is not found yet (`runs/stack-pads.rst`). The checks that need no
-wires pass on run 6's globally routed database. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Status: not signed off.** Run 8 (commit 27e5dcf) is the first run with a
+routed database, a GDS and a whole sign-off run (`runs/pin-shapes.rst`).
+The sign-off command's verdict on it is open on seven checks: routing (the
+router's last 71 violations at its iteration cap), LVS (the 8 shorts among
+them), DRC (M7 width and M8 spacing in the power grid), IR drop (16.7%),
+slack (setup -3.8 ps, and hold -36.6 ps on a scan input), clock slew in the
+generator's hypothesis store, and data slew with unbuffered scan ports. The
+idle power ratio is 16.5%, over the 15% target. Every miss stands in
+`signoff/pending` with its figure and cause, and the whole run's figures
+are in `runs/signoff.csv`.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -40,20 +38,20 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | flow: +0.52 ps after the clock tree, +0.77 ps at global route (run 5 placed at -45.8 ps); not timed by sign-off (no routed database) | run 6, `runs/rail-stacks.rst` |
-| hold at SS and FF | met | flow: met with a 10 ps margin after the clock tree and at global route (5,910 hold buffers); not timed by sign-off | run 6 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: setup -3.8 ps at SS on one endpoint; met at TT and FF | run 8, `runs/pin-shapes.rst` |
+| hold at SS and FF | met | sign-off: -36.6 ps at SS and -21.1 ps at FF, from `scan_in[0]` to a scan input (3 endpoints at most); every other endpoint met | run 8 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,309 synthesized cells at six lanes | run 6, `runs/index.rst` |
-| SLVT share | at most 32% of cells | 16.4% of standard cells after global routing | run 5, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.01 x 145.26 um die (1.96:1), 52.99% at the floorplan, 59.17% after global routing | run 5, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | global routing on M2 to M7; power straps on M8 and M9 | `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; `signoff --early` passes sdc | CI |
-| routing | clean | not finished: 3,193 violations after the router's third iteration, 1,102 of them Rect Only faults that it does not mend | run 6, `runs/rail-stacks.rst` |
-| static IR drop | 3% per rail | not run (no routed database) | |
-| idle power | at most 15% of full load | 15.6% (3.23 of 20.72 mW) after global routing, with placement parasitics, a development figure; 13.6% in run 5, before the port clock gate copies | run 7, `make power-ratios` |
-| half-load power | at most 70% of full load | 58.9% (12.20 of 20.72 mW), same conditions | run 7, `make power-ratios` |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of run 7's netlist after global routing | `make scan-shift` |
+| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 97,343 standard cells after routing | run 8, `runs/index.rst` |
+| SLVT share | at most 32% of cells | 15.2% of standard cells | run 8, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.49% at the end | run 8, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 8, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; sign-off's port skew passes, with the core_clk port registers within 40.4 ps of the mean at SS (at most 42.1 ps) | run 8 |
+| routing | clean | 71 router violations after four iterations (the router's cap in this run); sign-off reads 46 markers and 8 shorts, and DRC fails on M7 width and M8 spacing in the power grid | run 8 |
+| static IR drop | 3% per rail | 16.7% on VDD, 15.3% on VSS (sign-off, fed at the bump sites) | run 8 |
+| idle power | at most 15% of full load | 16.5% (3.67 of 22.20 mW) on the final netlist with extracted parasitics | run 8, `make power-ratios` |
+| half-load power | at most 70% of full load | 58.9% (13.08 of 22.20 mW), same conditions | run 8, `make power-ratios` |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 8, `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
@@ -74,7 +72,7 @@ and their bad-input cases, then `signoff run --early` on the placed
 database. It takes about 40 minutes on 15 cores.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make place
-cts route finish`, on 12 threads; run 6's router had not finished after two hours), reports the clock tree
+cts route finish`, on 12 threads; run 8's router took 2 h 23 min), reports the clock tree
 (`make clock-report`), runs the whole sign-off command and then the project's
 own scripts. Each of these scripts has a bad-input case (`make NAME-case`)
 that must fail:
