@@ -146,8 +146,11 @@ The clock slew misses come from leaf nets of the store's gated clocks that
 span far: ``product_clk`` of store 4 drives 15 registers from one BUFx12
 over x 143 to 199 um. The hold misses are scan ports that the stitching
 joins straight to a scan flop, since the ports were buffered before the
-chains existed. The IR drop has not been broken down by layer. The grid
-joins the M9 straps only through 0.08 um M8 straps, and each narrow
+chains existed. The IR drop has not been broken down by layer. On VDD, 28,132
+of the 225,063 supply pins that the check reports lie more than 3% low, and
+all of them lie in the middle of the die, at x 100 to 180 um and y 20 to
+100 um, between the coordinate banks and the match and hypothesis RAMs. The
+grid joins the M9 straps only through 0.08 um M8 straps, and each narrow
 coordinate bank lies under one M9 strap of each supply.
 
 The project's own scripts

@@ -128,6 +128,13 @@ Pins
      - centred on the middle of the edge, clocks in the middle, outside the
        flush macros
 
+Every pin is one minimum wire wide (0.032 um on M6, 0.024 um on M4 and M5)
+and 0.2 um long along its layer's direction, centred on a track. M2 to M7
+accept only rectangles, so a pin that is wider than its wire, or that lies
+across its layer, makes an L or a T with the wire that enters it, which the
+router cannot mend. The floorplan script places the pins and
+``flow/pin_shapes.tcl`` gives them that shape before detailed routing.
+
 Layers and power grid
 ---------------------
 
