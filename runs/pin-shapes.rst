@@ -103,10 +103,27 @@ Sign-off
 ========
 
 ``make signoff-run`` (``signoff run signoff/lucerne_gme.toml -j 10
---record``) ran every check on the final database in 48 minutes. The first
+--record``) ran every check on the final database in 49 minutes. The first
 run failed every check that passed with a pending row still standing, and
 the rows were then brought up to date from its report. A second whole run
-with those rows gave the figures in ``runs/signoff.csv``. Items that fail:
+on the same database, with those rows, gave the figures in
+``runs/signoff.csv`` and this verdict::
+
+   SIGNOFF OPEN lucerne_gme (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Some of its lines::
+
+   OPEN  slack        35 of 42 items passed, 594 s
+           fail setup/func/SS: -0.003803 ns (at least 0), u_generator/g_store[8].source_value[17]$_DFF_P_/QN to u_generator/operand_a0[5]$_SDFF_PN0_/D; 1 of 33754 endpoints miss
+           fail hold/func/SS: -0.036566 ns (at least 0), scan_in[0] to u_lane_array/g_lane[5].u_lane/reference_out[30]$_DFF_P_/SI; 2 of 33752 endpoints miss
+   OPEN  ir           0 of 2 items passed, 1258 s
+           fail drop/VDD: 16.721 % (at most 3), 117 mV at u_coord_bank0.g_256x32.u_macro (124.222, 122.16)
+           fail drop/VSS: 15.3 % (at most 3), 107 mV at u_coord_bank1.g_256x32.u_macro (124.222, 22.944)
+   OPEN  clocks       14 of 16 items passed, 1894 s
+           fail slew/func/TT: 116.27 ps (at most 60), u_generator/g_store[4].product_value[8]$_DFF_P_/CLK; 107 of 16334 pins over
+   PASS  rtl          7 of 7 items passed, 2916 s
+
+Items that fail:
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +152,11 @@ with those rows gave the figures in ``runs/signoff.csv``. Items that fail:
        without a port buffer
 
 Every other check passes: lock, size, design, bench, coverage, mutants,
-equiv, structure, crossings, placement, macros, grid, antenna (the kit has
-no antenna rules), parasitics, corners, power, gatesim, rtl (70 of 50,103
-compare points rest on 20,000 random cycles), sdc, constrained,
-exceptions and goals. Port skew passes at every corner: the core_clk port
+equiv, structure, crossings, placement, macros, grid, parasitics, corners,
+power, gatesim, rtl, sdc, constrained, exceptions and goals. In the first
+run, rtl left 70 of 50,103 compare points resting on 20,000 random cycles
+rather than a proof. Antenna is not applicable, since the kit has no
+antenna rules. Port skew passes at every corner: the core_clk port
 registers lie within 40.4 ps of the mean at SS, against the 42.1 ps (5% of
 the period) that the check allows.
 

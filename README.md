@@ -17,7 +17,7 @@ them. The picture is made by `make picture`.
 
 **Status: not signed off.** Run 8 (commit 27e5dcf) is the first run with a
 routed database, a GDS and a whole sign-off run (`runs/pin-shapes.rst`).
-The sign-off command's verdict on it is open on seven checks: routing (the
+The sign-off command's verdict on it is SIGNOFF OPEN: 21 checks pass, and seven are open: routing (the
 router's last 71 violations at its iteration cap), LVS (the 8 shorts among
 them), DRC (M7 width and M8 spacing in the power grid), IR drop (16.7%),
 slack (setup -3.8 ps, and hold -36.6 ps on a scan input), clock slew in the
