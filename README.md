@@ -110,4 +110,4 @@ abstracts.
 | `mk/` | make targets of the scan and power scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, verification |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, and the whole sign-off run's figures (`runs/signoff.csv`, written by `make signoff-run`) |
