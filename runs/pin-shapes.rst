@@ -52,8 +52,7 @@ layer:
      - stopped
      - 71, 18 min
 
-The fourth iteration (iteration 3, the router's first with its wider
-rip-up) removed nearly all that was left, and the router then stopped at
+The fourth iteration (iteration 3) removed nearly all that was left, and the router then stopped at
 its cap. The whole router step took 2 h 23 min, with 37.9 GB at its peak.
 After iteration 1 the faults lay on M2 near the cells' pins, and
 on M3 and M4 in one dense spot::
