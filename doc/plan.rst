@@ -475,14 +475,29 @@ The last setup, hold, slew and port-buffer misses are repaired on the routed
 database by ``flow/eco.tcl`` (``make eco``, which ``make finish`` runs
 first). It extracts the detailed router's database and times both corners
 from those parasitics, with the functional constraints read again so that
-the port budgets follow the routed tree. Every port that meets anything but
-a buffer gets one, design and timing repair run with the flow's margins
-(10 ps of hold, none of setup), only new and resized cells are legalized,
-and every net whose pins changed or moved is routed again. The result,
+the port budgets follow the routed tree. The repair comes in two steps.
+
+The first changes no wire. In this kit the SLVT, LVT and RVT versions of a
+cell have the same outline and pin shapes (all 450 pairs in the three
+libraries compare equal by the ECO's own footprint test), so a Vt swap
+leaves every routed wire connected as it was. The driver of each pin over
+its slew limit takes SLVT; each hold path takes a slower Vt on one data cell
+that has 30 ps of setup slack to spare, for up to ten passes; and setup
+misses go to the timing repair restricted to Vt swaps
+(``repair_timing -sequence vt_swap``).
+
+Only what is left after that goes to the second step: every port that
+meets anything but a buffer gets one, and design and timing repair run with
+the flow's margins (10 ps of hold, none of setup), only new and resized
+cells are legalized, and every net whose pins changed or moved is routed
+again. Ports that both modes' constraints hold constant (``scan_en`` and
+``scan_mode``) switch in no timed mode, for which sign-off asks no port
+buffer, and are left as they are: a buffer there would route every net
+again. The result,
 ``5_4_eco.odb``, replaces ``5_route.odb`` for the finish stage. Note that
 the detailed router routes every net again in its first iteration, so an ECO
-that changes anything costs about as much as the flow's own detailed route.
-When the repairs change nothing, the router does not run.
+that changes a wire costs about as much as the flow's own detailed route.
+When nothing is left after the first step, the router does not run.
 
 Floorplan and budgets
 =====================

@@ -65,36 +65,179 @@ est::set_parasitics_src placement
 # port buffers
 # Scan stitching after the port buffers leaves some scan ports wired straight to flops and gates. A buffer
 # goes between each such port and the logic it meets.
-set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
-set port_buffers 0
+# Sign-off asks for a buffer at each port that switches. The test controls that both modes' constraints hold
+# constant (scan_en and scan_mode) switch in neither, and a buffer there would route every net again.
+proc constant_ports {} {
+  set constant {}
+  foreach sdc [list $::env(FUNC_SDC_FILE) $::env(PROJECT_ROOT)/constraints/lucerne_gme_shift.sdc] {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set ports {}
+    foreach {match port} [regexp -all -inline {set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)} $text] {
+      lappend ports $port
+    }
+    set constant [expr {$sdc eq $::env(FUNC_SDC_FILE) ? $ports
+      : [lmap port $constant { expr {$port in $ports ? $port : [continue]} }]}]
+  }
+  return $constant
+}
+set constant [constant_ports]
+puts "eco: held constant in both modes: $constant"
+
+# ports that meet anything but a buffer, each with the pins it meets
+set unbuffered {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} {
+  if {$net eq "NULL" || [$net isSpecial] || [sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]
+      || [$bterm getName] in $constant} {
     continue
   }
   set logic {}
   foreach iterm [$net getITerms] {
     set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
     if {$cell eq "" || ![$cell is_buffer]} {
-      lappend logic [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend logic [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
   }
-  if {![llength $logic]} {
-    continue
+  if {[llength $logic]} {
+    dict set unbuffered [$bterm getName] $logic
   }
-  set name port_[regsub -all {\W+} [$bterm getName] _]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -load_pins $logic -buffer_name $name -net_name $name
-  } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] -buffer_name $name -net_name $name
-  }
-  puts "eco: port buffer on [$bterm getName]"
-  incr port_buffers
 }
 
-repair_design_helper
-repair_timing_helper
-report_corners repaired
+proc buffer_ports {unbuffered} {
+  set block [ord::get_db_block]
+  set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+  dict for {port logic} $unbuffered {
+    set name port_[regsub -all {\W+} $port _]
+    if {[[$block findBTerm $port] getIoType] eq "INPUT"} {
+      set pins [lmap pin $logic { sta::find_pin [join $pin /] }]
+      insert_buffer -buffer_cell $port_buffer -load_pins $pins -buffer_name $name -net_name $name
+    } else {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $port] -buffer_name $name -net_name $name
+    }
+    puts "eco: port buffer on $port"
+  }
+}
+
+# Worst setup and hold slack over both corners, and the pins over a slew or capacitance limit.
+proc violations {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      incr count
+    }
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators -format end
+    incr count [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  }
+  return $count
+}
+
+# The first repair changes no wire: it only swaps cells for another Vt of the same cell, which in this kit
+# has the same outline and pin shapes, so the routed wires stay. Only what that leaves goes to the flow's
+# repair with its margins, which adds and resizes cells and routes their nets again.
+
+# Pins over their slew limit get the fastest Vt of their net's driver, which sharpens the edge it drives.
+proc slew_vt_swaps {} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -violators -format end
+    set report [sta::redirect_string_end]
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $report] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $swapped [$inst getName]]
+            || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+          continue
+        }
+        set faster [sta::find_liberty_cell ${base}_ASAP7_75t_SL]
+        if {$faster ne "NULL" && $faster ne ""} {
+          replace_cell [sta::find_instance [$inst getName]] $faster
+          dict set swapped [$inst getName] 1
+        }
+      }
+    }
+  }
+  sta::arrivals_invalid
+  puts "eco: [dict size $swapped] drivers of pins over the slew limit swapped to SLVT"
+}
+
+# Hold misses get a slower Vt on a cell of each missing path's data side whose output has room in setup for
+# it, one cell a path in each pass.
+proc hold_vt_swaps {target setup_room} {
+  # both in ps, the unit of the constraints
+  set swapped {}
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    # The paths' pins are read before anything else is asked of the timer, since a new search (the setup
+    # slack below) or a swap invalidates the paths.
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $target] {
+      lappend paths [lmap point [get_property $end points] { get_property $point pin }]
+    }
+    set picks {}
+    foreach path $paths {
+      foreach pin $path {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $swapped [$inst getName]] || [dict exists $picks [$inst getName]]
+            || [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getSigType] eq "CLOCK"
+            || [get_property $pin slack_max] < $setup_room} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]
+            || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+          continue
+        }
+        set slower [sta::find_liberty_cell ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+        if {$slower ne "NULL" && $slower ne ""} {
+          dict set picks [$inst getName] [list [$pin instance] $slower]
+          break
+        }
+      }
+    }
+    if {![dict size $picks]} {
+      break
+    }
+    dict for {name pick} $picks {
+      lassign $pick inst slower
+      replace_cell $inst $slower
+      dict set swapped $name 1
+    }
+    # After replace_cell the timer's worst slack can be stale (-895 ps against -14.5 ps on run 9's routed
+    # database, with no such path found), so the arrivals are computed again.
+    sta::arrivals_invalid
+  }
+  puts "eco: [dict size $swapped] cells on hold paths swapped to a slower Vt"
+}
+
+if {[violations]} {
+  slew_vt_swaps
+  log_cmd repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -verbose
+  hold_vt_swaps 0 30
+  report_corners "Vt swap"
+}
+set port_buffers [dict size $unbuffered]
+if {[violations] > 0 || $port_buffers > 0} {
+  buffer_ports $unbuffered
+  repair_design_helper
+  repair_timing_helper
+  report_corners repaired
+} else {
+  puts "eco: no violation is left, so the flow's repair does not run"
+}
 
 # placement of the new and resized cells
 # Every other cell is locked, so that the legalizer moves only what the repairs changed.
@@ -113,16 +256,43 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# new, removed, resized and moved cells
+# A master's outline and its signal pins' shapes: a swap between two masters with the same leaves the wires
+# connected as they were.
+proc footprint {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort $shape]
+}
+
+# new, removed, resized and moved cells, and Vt swaps that keep the footprint
 set added {}
 set changed {}
 set moved {}
+set swapped 0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_masters $name]} {
     dict incr added [[$inst getMaster] getName]
   } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+    set old_master [$db findMaster [dict get $before_masters $name]]
+    if {[dict get $before_locations $name] eq [$inst getLocation]
+        && [footprint $old_master] eq [footprint [$inst getMaster]]} {
+      incr swapped
+    } else {
+      dict set changed $name 1
+    }
   } elseif {[dict get $before_locations $name] ne [$inst getLocation]} {
     dict set moved $name 1
   }
@@ -150,7 +320,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $added_count cells added ($added), $removed removed, [dict size $changed] resized,\
-  [dict size $moved] moved, $port_buffers port buffers, wires of $rewired nets removed"
+  $swapped swapped to a Vt of the same footprint, [dict size $moved] moved, $port_buffers port buffers,\
+  wires of $rewired nets removed"
 
 global_route -end_incremental
 
