@@ -222,6 +222,11 @@ proc hold_vt_swaps {target setup_room} {
   puts "eco: [dict size $swapped] cells on hold paths swapped to a slower Vt"
 }
 
+# Port buffers go in ahead of the swaps. Put in after them, design repair stopped on run 9's database with
+# RSZ-0074 (a global route to 1 of a net's 3 pins) on a net that neither touched.
+set port_buffers [dict size $unbuffered]
+buffer_ports $unbuffered
+
 if {[violations]} {
   slew_vt_swaps
   log_cmd repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
@@ -229,9 +234,7 @@ if {[violations]} {
   hold_vt_swaps 0 30
   report_corners "Vt swap"
 }
-set port_buffers [dict size $unbuffered]
 if {[violations] > 0 || $port_buffers > 0} {
-  buffer_ports $unbuffered
   repair_design_helper
   repair_timing_helper
   report_corners repaired
