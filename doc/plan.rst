@@ -486,9 +486,10 @@ that has 30 ps of setup slack to spare, for up to ten passes; and setup
 misses go to the timing repair restricted to Vt swaps
 (``repair_timing -sequence vt_swap``).
 
-Only what is left after that goes to the second step: every port that
-meets anything but a buffer gets one, and design and timing repair run with
-the flow's margins (10 ps of hold, none of setup), only new and resized
+Only what is left after that goes to the second step, and so does a port
+that meets anything but a buffer: it gets one (ahead of the swaps, since
+design repair stopped on a trial with RSZ-0074 when the buffers came after
+them), and design and timing repair run with the flow's margins (10 ps of hold, none of setup), only new and resized
 cells are legalized, and every net whose pins changed or moved is routed
 again. Ports that both modes' constraints hold constant (``scan_en`` and
 ``scan_mode``) switch in no timed mode, for which sign-off asks no port
