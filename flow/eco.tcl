@@ -195,9 +195,9 @@ proc hold_vt_swaps {target setup_room} {
             || [get_property $pin slack_max] < $setup_room} {
           continue
         }
+        # The launching flop counts too: a scan path from QN straight to SI has no other cell.
         set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]
-            || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+        if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
           continue
         }
         set slower [sta::find_liberty_cell ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
@@ -224,8 +224,15 @@ proc hold_vt_swaps {target setup_room} {
 
 # Port buffers go in ahead of the swaps. Put in after them, design repair stopped on run 9's database with
 # RSZ-0074 (a global route to 1 of a net's 3 pins) on a net that neither touched.
-set port_buffers [dict size $unbuffered]
-buffer_ports $unbuffered
+# ECO_WIRES=0 keeps every wire: no port buffer and no repair but the swaps, for a database that cannot be
+# routed again in the time at hand. What the swaps leave then stands in the reports below and in sign-off.
+set wires [expr {![info exists ::env(ECO_WIRES)] || $::env(ECO_WIRES)}]
+set port_buffers [expr {$wires ? [dict size $unbuffered] : 0}]
+if {$wires} {
+  buffer_ports $unbuffered
+} elseif {[dict size $unbuffered]} {
+  puts "eco: ECO_WIRES=0: no port buffer on [dict keys $unbuffered]"
+}
 
 if {[violations]} {
   slew_vt_swaps
@@ -234,7 +241,9 @@ if {[violations]} {
   hold_vt_swaps 0 30
   report_corners "Vt swap"
 }
-if {[violations] > 0 || $port_buffers > 0} {
+if {!$wires && ([violations] > 0 || $port_buffers > 0)} {
+  puts "eco: ECO_WIRES=0: the flow's repair does not run, and what the swaps left stays"
+} elseif {[violations] > 0 || $port_buffers > 0} {
   repair_design_helper
   repair_timing_helper
   report_corners repaired
