@@ -50,13 +50,26 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 set before_pins {}
+set before_wired {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set before_pins [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set before_wired [$net getName] 1
+    }
   }
 }
 
-global_route -start_incremental
+# The incremental global route starts only where cells are added: inside it, a swapped cell's nets are
+# routed again globally at its end, which removes their detailed wires (run 10's first ECO lost the wires of
+# four swapped cells' nets this way and reported nothing changed).
+set incremental 0
+proc start_incremental {} {
+  if {!$::incremental} {
+    global_route -start_incremental
+    set ::incremental 1
+  }
+}
 
 # Nets that the edits change get placement estimates, and every other net keeps its extracted parasitics.
 # Without a source the new nets would be timed with no wire at all.
@@ -160,7 +173,7 @@ proc slew_vt_swaps {} {
         }
         set faster [sta::find_liberty_cell ${base}_ASAP7_75t_SL]
         if {$faster ne "NULL" && $faster ne ""} {
-          replace_cell [sta::find_instance [$inst getName]] $faster
+          $inst swapMaster [[ord::get_db] findMaster [get_name $faster]]
           dict set swapped [$inst getName] 1
         }
       }
@@ -202,7 +215,7 @@ proc hold_vt_swaps {target setup_room} {
         }
         set slower [sta::find_liberty_cell ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
         if {$slower ne "NULL" && $slower ne ""} {
-          dict set picks [$inst getName] [list [$pin instance] $slower]
+          dict set picks [$inst getName] [list $inst [[ord::get_db] findMaster [get_name $slower]]]
           break
         }
       }
@@ -212,10 +225,10 @@ proc hold_vt_swaps {target setup_room} {
     }
     dict for {name pick} $picks {
       lassign $pick inst slower
-      replace_cell $inst $slower
+      $inst swapMaster $slower
       dict set swapped $name 1
     }
-    # After replace_cell the timer's worst slack can be stale (-895 ps against -14.5 ps on run 9's routed
+    # After a swap the timer's worst slack can be stale (-895 ps against -14.5 ps on run 9's routed
     # database, with no such path found), so the arrivals are computed again.
     sta::arrivals_invalid
   }
@@ -228,22 +241,74 @@ proc hold_vt_swaps {target setup_room} {
 # routed again in the time at hand. What the swaps leave then stands in the reports below and in sign-off.
 set wires [expr {![info exists ::env(ECO_WIRES)] || $::env(ECO_WIRES)}]
 set port_buffers [expr {$wires ? [dict size $unbuffered] : 0}]
-if {$wires} {
+if {$wires && [dict size $unbuffered]} {
+  start_incremental
   buffer_ports $unbuffered
 } elseif {[dict size $unbuffered]} {
   puts "eco: ECO_WIRES=0: no port buffer on [dict keys $unbuffered]"
 }
 
+# Setup misses get a faster Vt on the slowest cell of each missing path that has one, in passes. The
+# resizer's own Vt swap is not used: it starts an incremental global route, inside which a swapped cell's
+# nets lose their detailed wires, and outside of which it stopped with a crash (addDirtyNet).
+proc setup_vt_swaps {} {
+  set swapped {}
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      lappend paths [lmap point [get_property $end points] {
+        list [get_property $point pin] [get_property $point arrival]
+      }]
+    }
+    set picks {}
+    foreach path $paths {
+      set best {}
+      set best_delay -1
+      set previous {}
+      foreach point $path {
+        lassign $point pin arrival
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set delay [expr {$arrival - $previous}]
+          if {$inst ne "NULL" && ![dict exists $picks [$inst getName]] && $delay > $best_delay
+              && [regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]
+              && ![string match ICG* $base]} {
+            set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+            if {$faster ne "NULL"} {
+              set best [list $inst $faster]
+              set best_delay $delay
+            }
+          }
+        }
+        set previous $arrival
+      }
+      if {[llength $best]} {
+        dict set picks [[lindex $best 0] getName] $best
+      }
+    }
+    if {![dict size $picks]} {
+      break
+    }
+    dict for {name pick} $picks {
+      lassign $pick inst faster
+      $inst swapMaster $faster
+      dict set swapped $name 1
+    }
+    sta::arrivals_invalid
+  }
+  puts "eco: [dict size $swapped] cells on setup paths swapped to a faster Vt"
+}
+
 if {[violations]} {
   slew_vt_swaps
-  log_cmd repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp -verbose
+  setup_vt_swaps
   hold_vt_swaps 0 30
   report_corners "Vt swap"
 }
 if {!$wires && ([violations] > 0 || $port_buffers > 0)} {
   puts "eco: ECO_WIRES=0: the flow's repair does not run, and what the swaps left stays"
 } elseif {[violations] > 0 || $port_buffers > 0} {
+  start_incremental
   repair_design_helper
   repair_timing_helper
   report_corners repaired
@@ -335,11 +400,23 @@ puts "eco: $added_count cells added ($added), $removed removed, [dict size $chan
   $swapped swapped to a Vt of the same footprint, [dict size $moved] moved, $port_buffers port buffers,\
   wires of $rewired nets removed"
 
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
+
+# nets that had a detailed wire and have none now
+set unwired 0
+dict for {name wired} $before_wired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "eco: $unwired nets have lost their detailed wires"
 
 # The detailed router rips up and routes every net again in its first iteration, even on a routed database,
 # so it runs only when the repairs changed something.
-if {$added_count == 0 && $rewired == 0} {
+if {$added_count == 0 && $rewired == 0 && $unwired == 0} {
   puts "eco: nothing changed, so the router does not run"
 } else {
   # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch.
