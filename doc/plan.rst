@@ -481,10 +481,13 @@ The first changes no wire. In this kit the SLVT, LVT and RVT versions of a
 cell have the same outline and pin shapes (all 450 pairs in the three
 libraries compare equal by the ECO's own footprint test), so a Vt swap
 leaves every routed wire connected as it was. The driver of each pin over
-its slew limit takes SLVT; each hold path takes a slower Vt on one data cell
-that has 30 ps of setup slack to spare, for up to ten passes; and setup
-misses go to the timing repair restricted to Vt swaps
-(``repair_timing -sequence vt_swap``).
+its slew limit takes SLVT; each setup path takes a faster Vt on its slowest
+cell, for up to twenty passes; and each hold path takes a slower Vt on one
+cell (the launching flop among them) that has 30 ps of setup slack to
+spare, for up to ten passes. The swaps are made outside the incremental
+global route, since inside it a swapped cell's nets are routed again
+globally at its end and lose their detailed wires, and the ECO sends any
+net that has lost its wire to the router.
 
 Only what is left after that goes to the second step, and so does a port
 that meets anything but a buffer: it gets one (ahead of the swaps, since
