@@ -27,9 +27,11 @@ $(POWER_RUN)/cells.v: $(POWER_RUN)/netlist.v
 	yosys -q -p "$(foreach lib,$(POWER_LIBS),read_liberty -ignore_miss_func $(lib);) \
 		select $$(grep -v '^ICG' $(POWER_RUN)/masters.txt | tr '\n' ' '); write_verilog -selected -noattr $@"
 
-# The bench and power_dump are two top levels. The C++ is built at low optimization, which saves build
+# The bench and power_dump are two top levels. A new simulator makes the dumps of an older netlist stale: the
+# dump script keeps a window's dump that exists, and a window has the same times on every netlist. The C++ is built at low optimization, which saves build
 # time that the short runs never win back.
 $(POWER_SIM): $(POWER_RUN)/netlist.v $(POWER_RUN)/cells.v $(POWER_BENCH)
+	rm -rf $(POWER_RUN)/dumps
 	verilator --binary --timing --trace -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP --timescale 1ns/1ps \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" -Mdir $(POWER_RUN)/sim -o power_sim $^ \
 		> $(POWER_RUN)/sim.log 2>&1 || { tail -20 $(POWER_RUN)/sim.log; exit 1; }
