@@ -150,7 +150,7 @@ optimistic by the spread of the paths to that port. ``scan_en`` and
 neither have the APB inputs that the block does not read (``apb_penable``,
 ``apb_paddr[1:0]``, ``apb_pprot``). The resets have setup arcs only.
 
-.. list-table:: Mean clock arrival at the registers from an ideal edge at the pin (run 8, one corner a session)
+.. list-table:: Mean clock arrival at the registers from an ideal edge at the pin (run 8, one corner a session; not measured again on run 10)
    :header-rows: 1
 
    * - clock
@@ -183,7 +183,7 @@ port buffer beside its pin costs under 3 ps at these loads. ``make
 views-check-case`` must fail on a copy of a model without the setup arc of
 ``xfm_ready`` at SS, and on one whose ``desc_ready`` is 10 ps late at FF.
 
-.. list-table:: Model against database, run 8 (ps, the later of rise and fall, and the larger difference)
+.. list-table:: Model against database, run 10 (ps, the later of rise and fall, and the larger difference)
    :header-rows: 1
 
    * - port
@@ -194,70 +194,70 @@ views-check-case`` must fail on a copy of a model without the setup arc of
      - FF difference
    * - ``desc_descriptor[0]``
      - setup, hold to ``core_clk``
-     - -182.8, 233.5
+     - -190.0, 240.1
      - 0.0
-     - -150.1, 177.5
+     - -147.1, 173.3
      - 0.0
    * - ``desc_valid``
      - setup, hold to ``core_clk``
-     - -17.2, 270.8
+     - 1.6, 310.0
      - 0.0
-     - -28.7, 174.2
+     - -19.5, 194.6
      - 0.0
    * - ``xfm_ready``
      - setup, hold to ``core_clk``
-     - -100.1, 283.9
+     - -106.1, 285.0
      - 0.0
-     - -86.7, 186.1
+     - -95.3, 186.3
      - 0.0
    * - ``apb_psel``
      - setup, hold to ``apb_clk``
-     - 230.8, 29.2
+     - 274.0, 48.9
      - 0.0
-     - 114.6, 39.6
+     - 150.6, 57.0
      - 0.0
    * - ``apb_pwdata[0]``
      - setup, hold to ``apb_clk``
-     - -0.8, 46.5
+     - -24.7, 75.5
      - 0.0
-     - -16.2, 45.7
+     - -32.7, 61.5
      - 0.0
    * - ``desc_ready``
      - clock to output, 4 fF
-     - 728.4
-     - -1.2
-     - 456.8
+     - 721.5
+     - -1.1
+     - 438.0
      - -1.0
    * - ``xfm_data[0]``
      - clock to output, 20 fF
-     - 556.2
-     - -1.5
-     - 321.0
-     - -1.4
+     - 619.5
+     - -1.0
+     - 355.6
+     - -1.0
    * - ``xfm_valid``
      - clock to output, 20 fF
-     - 685.1
-     - -18.2
-     - 434.1
-     - -19.7
+     - 679.4
+     - -9.7
+     - 425.1
+     - -10.3
    * - ``apb_prdata[0]``
      - clock to output, 10 fF
-     - 315.2
-     - -0.6
-     - 177.1
-     - -0.6
+     - 288.5
+     - -0.7
+     - 170.4
+     - -0.7
    * - ``apb_pready``
      - clock to output, 10 fF
-     - 477.3
-     - -2.7
-     - 287.0
-     - -2.1
+     - 527.2
+     - -2.5
+     - 329.0
+     - -2.0
 
-The check fails on ``xfm_valid``. Its model arc is 18 ps early at SS and
-20 ps early at FF, because in run 8 its port buffer (``place4267``, a
-``BUFx24_ASAP7_75t_L``) stands 46 um west of the pin, and its wire adds 30 ps
-at SS with 20 fF beyond the pin. Until the buffer is placed at the pin, the
-top must add 20 ps to that arc.
+The check fails on ``xfm_valid``. Its model arc is 9.7 ps early at SS and
+10.3 ps early at FF (run 8: 18.2 and 19.7 ps), because the model leaves out
+the wire between its port buffer and the pin, which in run 8 was 46 um
+long. Until the buffer is placed at the pin, the top must add 11 ps to that
+arc.
 
 Clocks
 ======
@@ -334,7 +334,7 @@ also drives the test enable of every clock gate, so all gates are open during
 shift. No chain ends on the first stage of a synchronizer. In functional mode
 ``scan_en`` and ``scan_mode`` must be held low.
 
-.. list-table:: Chains of run 8's final netlist, as traced by ``make scan-shift``
+.. list-table:: Chains of run 10's final netlist, as traced by ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -423,27 +423,27 @@ The sites follow the straps and the SRAMs when the grid or the floorplan
 changes. Both tables and the sign-off configuration's sources are written
 by ``scripts/bump_sites.py`` from the floorplan database.
 
-.. list-table:: Power of run 8's final netlist at TT with extracted parasitics
+.. list-table:: Power of run 10's final netlist at TT with extracted parasitics
    :header-rows: 1
 
    * - window of the workload run
      - standard cells
      - share of full load
    * - idle (clocks running, no frame)
-     - 3.67 mW
-     - 16.5%
+     - 2.91 mW
+     - 14.3%
    * - half the lanes loaded
-     - 13.08 mW
-     - 58.9%
+     - 11.86 mW
+     - 58.2%
    * - full load (all lanes scanning)
-     - 22.20 mW
+     - 20.37 mW
      - 100%
 
 The standard-cell figures come from ``make power-ratios`` with the activity
 of the gate-level workload run. The SRAMs add the specification's estimates
 of 6 mW per 256x256, 3 mW per 64x256, 2 mW per 256x64 and 1.5 mW per 256x32,
-20 mW for the six. Sign-off's power check puts the whole workload run at
-47.2 mW at TT, of which 40.0 mW is the SRAMs as their Liberty views and those
+20 mW for the six. Sign-off's power check puts run 10's whole workload run
+at 46.3 mW at TT, of which 40.0 mW is the SRAMs as their Liberty views and those
 estimates give it. Every figure that includes the SRAMs is an estimate,
 because their views are typical only and their power is assumed.
 
@@ -509,19 +509,26 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 8, which is not signed off. Its open items stand
-in the sign-off pending list and in the run record "Block pin shapes (run
-8)". Those that reach the chip integration are these:
+The views are those of run 10, which is not signed off. Its open items
+stand in the sign-off pending list and in the run record "Idle tree,
+route-free ECO, sign-off (run 10)". Routing, LVS, the DRC deck in its
+sampled windows and the static drop (1.72% on ``VDD`` and 1.44% on ``VSS``
+at the bump sites above) pass. Those that reach the chip integration are
+these:
 
-- The router left 71 violations, among them 8 shorts that LVS finds too.
-- The DRC deck finds M7 width and M8 spacing errors in the power grid.
-- The static drop of run 8 reaches 16.7% on ``VDD`` and 15.3% on ``VSS`` at
-  its bump sites, against the 3% budget. The grid of run 9 with the SRAM
-  sites above reads 1.8% on its placed database, a figure that no sign-off
-  run has confirmed yet (run record "Power grid and IR drop").
-- Hold misses by up to 36.6 ps at SS from ``scan_in[0]``, whose port has no
-  buffer, and setup by 3.8 ps on one internal endpoint at SS.
-- The idle power ratio is 16.5%, over the 15% target.
+- Setup misses by 6.5 ps at SS on four internal endpoints of the refit
+  unit, and hold by 1.4 ps at FF on one scan path inside the generator.
+- Data slew exceeds 320 ps at FF on 23 input pins in the scorer, by up to
+  6.7 ps.
+- Clock slew exceeds 60 ps at TT on 22 of 16,334 clock pins, worst 198 ps
+  at the ``apb_clk`` reset synchronizer, and two scan port registers lie
+  43.6 and 43.7 ps ahead of the mean clock arrival at SS, against 42.1 ps.
+  The functional port registers lie within 37.5 ps.
+- ``scan_en`` and ``scan_mode`` have no port buffer: both modes' constraints
+  hold them constant. ``scan_en`` meets five scan flops and three buffers
+  straight from the pin, and ``scan_mode`` three gates.
+- The ``xfm_valid`` clock-to-output arc of the models is about 10 ps early
+  (View check above).
 
 The SRAMs have only typical Liberty views, and the same view stands in at SS
 and FF. Their timing is derated by 10% in the block's constraints, but every

@@ -5,7 +5,7 @@ Runs
 One row a flow run, newest last. Timing is at the slow corner with 5%
 derates and 25 ps of setup uncertainty, as the flow reports it: with ideal
 clocks after placement, and with the built tree and global-route parasitics
-at global route. Run 8's final database is timed by the sign-off command
+at global route. The final databases of runs 8 and 10 are timed by the sign-off command
 instead, with its own extraction, at SS. Area is standard-cell area from
 the synthesis report. Hold, overflow and DRC count are not reported before
 routing.
@@ -134,3 +134,15 @@ routing.
      - 0 (global route)
      - 0 after the seventh iteration, 31,382 after the first
      - ``dense-grid.rst``, ``power-grid.rst``
+   * - 10
+     - 5a41837 (run 9's placed database, from the clock tree on)
+     - 6
+     - GDS without the ECO stage and a whole sign-off run
+     - 88,309
+     - 12,285
+     - -6.5 (sign-off, SS)
+     - -6.5 (sign-off, SS, 4 endpoints, -10.5 in all)
+     - -1.4 ps at FF on one scan path (sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration, 31,397 after the first
+     - ``idle-tree-signoff.rst``

@@ -10,25 +10,32 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 9's final database (die 285.17 x 145.26 um): lane array green,
+Run 10's final database (die 285.17 x 145.26 um): lane array green,
 generator yellow, scorer cyan, refit magenta, match writer red, registers
 dark green, other logic grey, with the signal wiring on M4 to M7 drawn over
 them. The picture is made by `make picture`.
 
-**Status: not signed off.** The last whole sign-off run is run 8's
-(commit 27e5dcf, `runs/pin-shapes.rst`): SIGNOFF OPEN, with 21 checks
-passing and seven open (routing, LVS, DRC, IR drop, slack, clock slew and
-data slew), and the idle power ratio at 16.5% against 15%. Its figures are
-in `runs/signoff.csv`. Run 9 (commit cce4aa4, `runs/dense-grid.rst`) carries
-the fixes that act before routing: a denser M8 grid and a bump site over
-every SRAM that the bump grid misses (1.8% IR drop on its placed database,
-`runs/power-grid.rst`), a wider lane channel, port buffers on the scan
-ports, smaller clock leaf clusters, and no cap on the router. Run 9 has no
-sign-off run yet. The flow has since changed its clock tree for the idle
-ratio (13.0% estimated on run 9's placement), so the next run starts again
-from the tree. Run 9's router was clean after seven iterations, and its
-final database and GDS were written without the ECO stage. Every miss
-stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The last whole sign-off run is run 10's
+(`runs/idle-tree-signoff.rst`; the flow of commit 5a41837, with its final
+database written from the router's without the ECO stage): SIGNOFF FAIL,
+with 19 checks passing. Routing, LVS, DRC (in the deck's sampled windows)
+and the static IR drop (1.72% on VDD, 1.44% on VSS, at most 3%) pass, and
+failed only on their pending rows, which are now removed. Size, equiv and
+gatesim could not run, because the work area lacked the synthesized
+netlist; in a run of their own on the same databases afterwards
+(`signoff run --only size,equiv,gatesim`) all three pass. Three sign-off
+checks are open, each by a few picoseconds: slack (setup -6.5 ps at SS on four endpoints,
+hold -1.4 ps at FF on one scan path), clocks (22 of 16,334 clock pins over
+the 60 ps slew limit at TT, and two scan port registers 43.7 ps from the
+mean against 42.1 ps) and electrical (23 pins over 320 ps at FF, by up to
+6.7 ps). Both power ratios pass on the final netlist with
+extracted parasitics (idle 14.3%, half load 58.2%). The clock tree misses
+the specification's 42.1 ps skew and 421 ps insertion targets. The ECO
+stage, whose Vt swaps mend the setup miss without touching a wire, lost the
+wires of its swapped cells' nets in run 10 and was fixed afterwards (commit
+ecdd905); the hold and slew misses need its second step and a full detailed
+route (2 h 52 min). Every miss stands in `signoff/pending` with its figure
+and cause.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -42,20 +49,22 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: setup -3.8 ps at SS on one endpoint; met at TT and FF | run 8, `runs/pin-shapes.rst` |
-| hold at SS and FF | met | sign-off: -36.6 ps at SS and -21.1 ps at FF, from `scan_in[0]` to a scan input (3 endpoints at most); every other endpoint met | run 8 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: setup -6.5 ps at SS on 4 of 33,747 endpoints (refit unit); met at TT and FF | run 10, `runs/idle-tree-signoff.rst` |
+| hold at SS and FF | met | sign-off: -1.4 ps at FF on one scan path (generator); met at SS and TT | run 10 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 97,343 standard cells after routing | run 8, `runs/index.rst` |
-| SLVT share | at most 32% of cells | 15.2% of standard cells | run 8, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.49% at the end | run 8, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 8, `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; sign-off's port skew passes, with the core_clk port registers within 40.4 ps of the mean at SS (at most 42.1 ps) | run 8 |
-| routing | clean | run 8: 71 router violations after four iterations (the router's cap), sign-off reads 46 markers and 8 shorts, and DRC fails on M7 width and M8 spacing in the power grid; run 9: the router clean after seven iterations, DRC and LVS not run | run 8; run 9, `runs/dense-grid.rst` |
-| static IR drop | 3% per rail | sign-off: 16.7% on VDD, 15.3% on VSS (run 8); 1.77% and 1.59% with the sign-off IR script on run 9's placed database, its grid and bump sites, and run 8's instance power | run 8, run 9, `runs/power-grid.rst` |
-| idle power | at most 15% of full load | 16.5% (3.67 of 22.20 mW) on run 8's final netlist with extracted parasitics; 13.0% (2.47 of 19.05 mW) with the flow's present clock tree on run 9's placement and placement parasitics, a development figure | run 8, `make power-ratios`; `runs/dense-grid.rst` |
-| half-load power | at most 70% of full load | 58.9% (13.08 of 22.20 mW), same conditions | run 8, `make power-ratios` |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 8, `make scan-shift` |
+| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 97,762 standard cells after routing | run 10, `make slvt-share` |
+| SLVT share | at most 32% of cells | 15.1% of standard cells | run 10, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.53% at the end | run 10, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 10, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; functional port registers within 37.5 ps of the mean at SS; two scan port registers at 43.6 and 43.7 ps (at most 42.1 ps), which fails sign-off's port skew | run 10, `make clock-report-final` |
+| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 137.7 ps, latest sink 472.6 ps; clock slew over 60 ps at TT on 22 of 16,334 clock pins (sign-off) | run 10, `make clock-report-final` |
+| routing | clean | router clean after seven iterations; sign-off's routing, LVS and DRC (87 of 435 windows) pass | run 10 |
+| static IR drop | 3% per rail | sign-off: 1.72% on VDD, 1.44% on VSS | run 10 |
+| idle power | at most 15% of full load | 14.3% (2.91 of 20.37 mW) on the final netlist with extracted parasitics | run 10, `make power-ratios` |
+| half-load power | at most 70% of full load | 58.2% (11.86 of 20.37 mW), same conditions | run 10, `make power-ratios` |
+| data slew | 320 ps | sign-off: 23 pins over at FF, worst 326.7 ps; none at SS or TT | run 10 |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 10, `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
@@ -87,9 +96,14 @@ keep-outs and the power grid's reach to every cell, which only a legalized
 placement shows.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make place
-cts route finish`, on 12 threads; run 8's router took 2 h 23 min), runs the
-whole sign-off command and then the project's own scripts. Each of these
-scripts has a bad-input case (`make NAME-case`) that must fail:
+cts route finish`, on 12 threads; run 10's router took 2 h 52 min), runs the
+whole sign-off command and then the project's own scripts. The finish stage
+first runs the ECO (`make eco`, `flow/eco.tcl`): Vt swaps that keep every
+wire, and only if misses are left, buffers and a second detailed route of
+about the first one's length. `ECO_WIRES=0 make finish` keeps the swaps
+and leaves what they cannot mend; `make -o eco finish` leaves the ECO out.
+Each of the project's scripts has a bad-input case (`make NAME-case`) that
+must fail:
 
 | target | what it checks |
 | --- | --- |
