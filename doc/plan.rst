@@ -359,7 +359,22 @@ tree whose net has at most 4 loads within 20 um becomes a BUFx4, and one
 with at most 8 loads within 40 um a BUFx6f, unless its output slew then
 exceeds 45 ps at SS. The buffers ahead of a register on a port path keep
 their size, so that the port registers keep their place against the mean
-arrival. The clock
+arrival.
+
+A leaf cluster can still hold a register that placement put far from the
+rest of its group, such as the first or last flip-flop of a scan chain,
+which sits by its port, or a reset synchronizer by its reset pin, and an
+SRAM's clock pin can lie far from the net it joins. After the buffers are
+resized, and again after the port registers below have their nets, every
+clock pin whose estimated slew at SS exceeds 48 ps gets a BUFx12 halfway
+along the wire from its driver, in up to three passes so that the new
+buffer's own input is judged too. A pin still over the limit below such a
+buffer gets no second one, and no port gate takes the buffer's net as its
+tap. The margin below
+the 60 ps limit allows for routed wires, which took the ``apb_clk`` reset
+synchronizer of run 10 to 198 ps at TT.
+
+The clock
 gates are sinks of the ``core_clk`` tree, and each gated clock net gets a tree
 of its own below its gate. The tree builder would put the six SRAMs on a tree
 of their own, clocked well ahead of the flip-flops around them. Their clock

@@ -48,9 +48,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # placement
-# Repair fixes slew and capacitance 20% beyond the Liberty limits, since routed wires come out longer than the
-# placement estimate (run 8 left 26 pins over 320 ps at SS, on high-fanout nets that repair had just fixed).
-export SLEW_MARGIN = 20
+# Repair fixes slew 30% and capacitance 20% beyond the Liberty limits, since routed wires come out longer than
+# the estimate. Run 8 left 26 pins over 320 ps at SS with no margin, and run 10 left 23 at FF, up to 326.7 ps,
+# with 20%, 28% over the repair's own target.
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/placement_padding.tcl
@@ -68,6 +69,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# setup at SS fell by 6.6 to 14.6 ps from global route to the routed database in runs 9 and 10
+export SETUP_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -64,8 +64,9 @@ proc clock_candidates {} {
       continue
     }
     set driver [clock_net_driver $net]
-    # a buffer made smaller for idle power is no tap for a gate
-    if {$driver eq "NULL" || [string match {BUFx[46]*} [[[$driver getInst] getMaster] getName]]} {
+    # a buffer made smaller for idle power, or one that serves far sinks, is no tap for a gate
+    if {$driver eq "NULL" || [string match {BUFx[46]*} [[[$driver getInst] getMaster] getName]]
+        || [string match clkfar_* [[$driver getInst] getName]]} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
