@@ -146,3 +146,15 @@ routing.
      - 0 (global route)
      - 0 after the seventh iteration, 31,397 after the first
      - ``idle-tree-signoff.rst``
+   * - 11
+     - eae80e8 with the far-sink step and the margins of the commit that adds this row
+     - 6
+     - global route
+     - 88,309
+     - 12,285
+     - -4.2 against a 15 ps margin at global route
+     - not reported
+     - met with 10 ps margin at global route (flow, SS and FF)
+     - 0 (global route)
+     - not run
+     - ``far-clock-sinks.rst``
