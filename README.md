@@ -37,6 +37,13 @@ ecdd905); the hold and slew misses need its second step and a full detailed
 route (2 h 52 min). Every miss stands in `signoff/pending` with its figure
 and cause.
 
+The flow has changed since run 10: clock pins far from their driver get a
+buffer after the tree is built, and repair keeps 30% slew and 15 ps setup
+margins. Run 11 took it to global route only (`runs/far-clock-sinks.rst`),
+with no clock pin over 60 ps at TT on placement wires against 32 for run
+10's tree, and the west input registers 0.5 ps beyond the port limit there.
+No figure in the table below comes from run 11.
+
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
 280.85 x 140.94 um, from that commit's synthesis and floorplan). After the
