@@ -374,6 +374,21 @@ tap. The margin below
 the 60 ps limit allows for routed wires, which took the ``apb_clk`` reset
 synchronizer of run 10 to 198 ps at TT.
 
+The tree builder aims every gated branch at one insertion delay from its
+own estimate of the branch's depth, with delay buffers above the gates, and
+on run 12's placement the mean arrivals of the 266 gated branches of
+``core_clk`` spread from 406 to 499 ps at SS. Once the port registers have
+their nets, the branches are balanced on their estimated arrivals at SS
+towards the mean of every ``core_clk`` flip-flop, in up to four passes. A
+delay buffer of the tree builder is removed where the branch below it then
+stays within 12 ps of the mean on average and none of its flip-flops
+becomes the earliest. A BUFx12 goes after the driver of the largest branch
+whose mean lies more than 23 ps early, unless its latest flip-flop would
+become the latest of the clock, and flip-flops more than 22 ps early on a
+net of later ones get a BUFx12 of their own. A buffer below a gate toggles
+only while its gate is open, and each delay buffer removed above a gate
+toggled with no frame in process.
+
 The clock
 gates are sinks of the ``core_clk`` tree, and each gated clock net gets a tree
 of its own below its gate. The tree builder would put the six SRAMs on a tree

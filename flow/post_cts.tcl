@@ -8,6 +8,8 @@ source $::env(PROJECT_ROOT)/flow/port_clocks.tcl
 # an SRAM's clock pin can load a net whose buffer was made smaller
 puts "clock_buffers: [clock_buffers_restore] loaded ungated buffers back to BUFx12"
 clock_far_sinks
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+clock_balance
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

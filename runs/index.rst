@@ -158,3 +158,15 @@ routing.
      - 0 (global route)
      - not run
      - ``far-clock-sinks.rst``
+   * - 13
+     - daa434e with the branch balance of the commit that adds this row (run 12's placed database)
+     - 6
+     - global route
+     - 88,309
+     - 12,285
+     - +15.0 at global route (+12.3 in a session of its own)
+     - not reported
+     - met with 10 ps margin at global route (flow, SS and FF)
+     - 0 (global route)
+     - not run
+     - ``clock-balance.rst``
