@@ -158,6 +158,18 @@ routing.
      - 0 (global route)
      - not run
      - ``far-clock-sinks.rst``
+   * - 12
+     - daa434e, ``make signoff`` in a clean clone
+     - 6
+     - detailed routing, 1 violation after six iterations; stopped with the machine
+     - 88,309
+     - 12,285
+     - -4.2 against a 15 ps margin at global route (-5.1 in a session of its own)
+     - not reported
+     - met with 10 ps margin at global route (flow, SS and FF)
+     - 0 (global route)
+     - 1 after the sixth iteration, 31,392 after the first
+     - ``release-attempt.rst``
    * - 13
      - daa434e with the branch balance of the commit that adds this row (run 12's placed database)
      - 6
