@@ -10,9 +10,7 @@ set block [ord::get_db_block]
 
 # Both corners read the one set of extracted parasitics, and the constraints are read after them, so that
 # the port budgets count from the routed tree's mean arrival.
-proc read_extracted_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -33,8 +31,9 @@ proc report_corners {stage} {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-read_extracted_parasitics $::env(OBJECTS_DIR)/5_4_eco_input.spef
+# The routed database's parasitics come from a session of their own (flow/eco_extract.tcl), because
+# extract_parasitics drops the router's patches from the database it reads, and this one is written out.
+read_parasitics $::env(OBJECTS_DIR)/5_4_eco_input.spef
 report_corners routed
 
 remove_fillers
@@ -450,9 +449,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-read_extracted_parasitics $::env(OBJECTS_DIR)/5_4_eco_output.spef
+# written ahead of the extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_4_eco_output.spef
+read_parasitics $::env(OBJECTS_DIR)/5_4_eco_output.spef
 report_corners final
 puts "eco: [expr {[info exists router_violations] ? "$router_violations router violations" : "not routed"}],\
   [expr {([clock seconds] - $started) / 60}] min"
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
