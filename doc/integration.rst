@@ -8,8 +8,8 @@ transform across a channel on the east side, APB reaches it from the north,
 and clocks, resets and scan enter from the south. The pins, budgets and
 floorplan are derived in the design specification, section "Floorplan and
 budgets". These notes give what the chip integration must provide and may
-assume. Figures that come from a run name it. Run 8 is the latest, and it is
-not signed off.
+assume. Figures that come from a run name it. Run 14 is the latest, and its
+database is that of release 1.0.
 
 Pins and budgets
 ================
@@ -150,18 +150,18 @@ optimistic by the spread of the paths to that port. ``scan_en`` and
 neither have the APB inputs that the block does not read (``apb_penable``,
 ``apb_paddr[1:0]``, ``apb_pprot``). The resets have setup arcs only.
 
-.. list-table:: Mean clock arrival at the registers from an ideal edge at the pin (run 8, one corner a session; not measured again on run 10)
+.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 14 at SS (``make clock-report-final``)
    :header-rows: 1
 
    * - clock
      - SS
-     - FF
    * - ``core_clk``
-     - 363 ps
-     - 225 ps
+     - 401 ps
    * - ``apb_clk``
-     - 116 ps
-     - 80 ps
+     - 258 ps
+
+The FF figures were not measured on run 14. Run 8 read 225 ps for
+``core_clk`` and 80 ps for ``apb_clk`` at FF.
 
 The netlist and SPEF serve flat timing of the chip. ASAP7 has one set of
 extraction rules, so one SPEF serves every corner, as it does in sign-off. The
@@ -183,7 +183,7 @@ port buffer beside its pin costs under 3 ps at these loads. ``make
 views-check-case`` must fail on a copy of a model without the setup arc of
 ``xfm_ready`` at SS, and on one whose ``desc_ready`` is 10 ps late at FF.
 
-.. list-table:: Model against database, run 10 (ps, the later of rise and fall, and the larger difference)
+.. list-table:: Model against database, run 14 (ps, the later of rise and fall, and the larger difference)
    :header-rows: 1
 
    * - port
@@ -194,70 +194,70 @@ views-check-case`` must fail on a copy of a model without the setup arc of
      - FF difference
    * - ``desc_descriptor[0]``
      - setup, hold to ``core_clk``
-     - -190.0, 240.1
+     - -179.0, 229.0
      - 0.0
-     - -147.1, 173.3
+     - -141.3, 167.3
      - 0.0
    * - ``desc_valid``
      - setup, hold to ``core_clk``
-     - 1.6, 310.0
+     - -0.7, 265.7
      - 0.0
-     - -19.5, 194.6
+     - -13.9, 169.1
      - 0.0
    * - ``xfm_ready``
      - setup, hold to ``core_clk``
-     - -106.1, 285.0
+     - -97.3, 290.4
      - 0.0
-     - -95.3, 186.3
+     - -83.7, 184.3
      - 0.0
    * - ``apb_psel``
      - setup, hold to ``apb_clk``
-     - 274.0, 48.9
+     - 157.4, 162.5
      - 0.0
-     - 150.6, 57.0
+     - 86.8, 119.0
      - 0.0
    * - ``apb_pwdata[0]``
      - setup, hold to ``apb_clk``
-     - -24.7, 75.5
+     - -86.5, 136.6
      - 0.0
-     - -32.7, 61.5
+     - -68.6, 97.0
      - 0.0
    * - ``desc_ready``
      - clock to output, 4 fF
-     - 721.5
+     - 697.4
      - -1.1
-     - 438.0
+     - 425.6
      - -1.0
    * - ``xfm_data[0]``
      - clock to output, 20 fF
-     - 619.5
-     - -1.0
-     - 355.6
-     - -1.0
+     - 610.2
+     - -1.3
+     - 344.0
+     - -1.2
    * - ``xfm_valid``
      - clock to output, 20 fF
-     - 679.4
-     - -9.7
-     - 425.1
-     - -10.3
+     - 649.9
+     - -12.6
+     - 409.0
+     - -13.6
    * - ``apb_prdata[0]``
      - clock to output, 10 fF
-     - 288.5
+     - 373.7
      - -0.7
-     - 170.4
+     - 223.4
      - -0.7
    * - ``apb_pready``
      - clock to output, 10 fF
-     - 527.2
+     - 634.0
      - -2.5
-     - 329.0
-     - -2.0
+     - 392.3
+     - -2.1
 
-The check fails on ``xfm_valid``. Its model arc is 9.7 ps early at SS and
-10.3 ps early at FF (run 8: 18.2 and 19.7 ps), because the model leaves out
-the wire between its port buffer and the pin, which in run 8 was 46 um
-long. Until the buffer is placed at the pin, the top must add 11 ps to that
-arc.
+The check fails on ``xfm_valid``. Its model arc is 12.6 ps early at SS and
+13.6 ps early at FF (run 10: 9.7 and 10.3 ps), because the model leaves out
+the wire between its driver and the pin. In run 14 that driver is a BUFx24
+that timing-driven placement inserted 45.7 um from the pin. Until the
+driver is placed at the pin, the top must add 14 ps to that arc.
 
 Clocks
 ======
@@ -334,7 +334,7 @@ also drives the test enable of every clock gate, so all gates are open during
 shift. No chain ends on the first stage of a synchronizer. In functional mode
 ``scan_en`` and ``scan_mode`` must be held low.
 
-.. list-table:: Chains of run 10's final netlist, as traced by ``make scan-shift``
+.. list-table:: Chains of run 14's final netlist, as traced by ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -423,7 +423,7 @@ The sites follow the straps and the SRAMs when the grid or the floorplan
 changes. Both tables and the sign-off configuration's sources are written
 by ``scripts/bump_sites.py`` from the floorplan database.
 
-.. list-table:: Power of run 10's final netlist at TT with extracted parasitics
+.. list-table:: Power of run 10's final netlist at TT with extracted parasitics (not measured on run 14)
    :header-rows: 1
 
    * - window of the workload run
@@ -509,26 +509,26 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 10, which is not signed off. Its open items
-stand in the sign-off pending list and in the run record "Idle tree,
-route-free ECO, sign-off (run 10)". Routing, LVS, the DRC deck in its
-sampled windows and the static drop (1.72% on ``VDD`` and 1.44% on ``VSS``
-at the bump sites above) pass. Those that reach the chip integration are
-these:
+The views are those of run 14, the database of release 1.0, which is not
+signed off. Its open items stand in the sign-off pending list and in the run
+record "Release run on 28ee1e7 (run 14)". Slack in both modes at SS, TT and
+FF, clock slew and port skew, data slew, routing and the static drop pass.
+Those that reach the chip integration are these:
 
-- Setup misses by 6.5 ps at SS on four internal endpoints of the refit
-  unit, and hold by 1.4 ps at FF on one scan path inside the generator.
-- Data slew exceeds 320 ps at FF on 23 input pins in the scorer, by up to
-  6.7 ps.
-- Clock slew exceeds 60 ps at TT on 22 of 16,334 clock pins, worst 198 ps
-  at the ``apb_clk`` reset synchronizer, and two scan port registers lie
-  43.6 and 43.7 ps ahead of the mean clock arrival at SS, against 42.1 ps.
-  The functional port registers lie within 37.5 ps.
-- ``scan_en`` and ``scan_mode`` have no port buffer: both modes' constraints
-  hold them constant. ``scan_en`` meets five scan flops and three buffers
-  straight from the pin, and ``scan_mode`` three gates.
-- The ``xfm_valid`` clock-to-output arc of the models is about 10 ps early
+- The GDS of run 14 breaks M2 and M3 corner spacing and V1 enclosure by
+  M2 (29,113 markers in the deck's sampled windows) and lacks 12 M2 shapes
+  of the database, because its ECO stage dropped the router's patches. The
+  ECO has been corrected, and the GDS is not fit for tape-out until a run
+  of the corrected flow passes DRC and LVS.
+- ``scan_en`` and ``scan_mode`` have no port buffer, because both modes'
+  constraints hold them constant.
+- The ``xfm_valid`` clock-to-output arc of the models is about 14 ps early
   (View check above).
+- The clock tree's skew (81.6 ps for ``core_clk``) and latest sink (455.8
+  ps) exceed the specification's tree targets, although every port register
+  lies within 34.0 ps of the mean arrival.
+- The power ratios were not measured on run 14's netlist. The figures below
+  are run 10's.
 
 The SRAMs have only typical Liberty views, and the same view stands in at SS
 and FF. Their timing is derated by 10% in the block's constraints, but every

@@ -503,9 +503,13 @@ Routing ECO
 
 The last setup, hold, slew and port-buffer misses are repaired on the routed
 database by ``flow/eco.tcl`` (``make eco``, which ``make finish`` runs
-first). It extracts the detailed router's database and times both corners
-from those parasitics, with the functional constraints read again so that
-the port budgets follow the routed tree. The repair comes in two steps.
+first). It times both corners from the detailed router's database
+extracted in a session of its own (``flow/eco_extract.tcl``), with the
+functional constraints read again so that the port budgets follow the
+routed tree. The extraction is kept out of the ECO's own session because
+``extract_parasitics`` drops the router's patches from the database it
+reads, and the ECO writes its database out before its final extraction for
+the same reason. The repair comes in two steps.
 
 The first changes no wire. In this kit the SLVT, LVT and RVT versions of a
 cell have the same outline and pin shapes (all 450 pairs in the three

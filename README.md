@@ -10,39 +10,37 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 10's final database (die 285.17 x 145.26 um): lane array green,
+Run 14's final database (die 285.17 x 145.26 um): lane array green,
 generator yellow, scorer cyan, refit magenta, match writer red, registers
 dark green, other logic grey, with the signal wiring on M4 to M7 drawn over
 them. The picture is made by `make picture`.
 
-**Status: not signed off.** The last whole sign-off run is run 10's
-(`runs/idle-tree-signoff.rst`; the flow of commit 5a41837, with its final
-database written from the router's without the ECO stage): SIGNOFF FAIL,
-with 19 checks passing. Routing, LVS, DRC (in the deck's sampled windows)
-and the static IR drop (1.72% on VDD, 1.44% on VSS, at most 3%) pass, and
-failed only on their pending rows, which are now removed. Size, equiv and
-gatesim could not run, because the work area lacked the synthesized
-netlist; in a run of their own on the same databases afterwards
-(`signoff run --only size,equiv,gatesim`) all three pass. Three sign-off
-checks are open, each by a few picoseconds: slack (setup -6.5 ps at SS on four endpoints,
-hold -1.4 ps at FF on one scan path), clocks (22 of 16,334 clock pins over
-the 60 ps slew limit at TT, and two scan port registers 43.7 ps from the
-mean against 42.1 ps) and electrical (23 pins over 320 ps at FF, by up to
-6.7 ps). Both power ratios pass on the final netlist with
-extracted parasitics (idle 14.3%, half load 58.2%). The clock tree misses
-the specification's 42.1 ps skew and 421 ps insertion targets. The ECO
-stage, whose Vt swaps mend the setup miss without touching a wire, lost the
-wires of its swapped cells' nets in run 10 and was fixed afterwards (commit
-ecdd905); the hold and slew misses need its second step and a full detailed
-route (2 h 52 min). Every miss stands in `signoff/pending` with its figure
-and cause.
+**Status: not signed off.** The release 1.0 candidate (`doc/release.rst`,
+not yet tagged) comes from run 14 (`runs/release-run.rst`), which built the
+block from a clean clone of commit 28ee1e7 on 12 threads, ran the ECO and
+the whole sign-off command, and then the project's own scripts. Its ECO
+needed only three Vt swaps, so its final database is the one that `make
+signoff` makes. The verdict is SIGNOFF FAIL with 23 checks passing. Slack,
+clocks and electrical failed only because their pending rows found nothing
+to fail, and the rows are removed: functional setup +15.9 ps at SS, hold
++1.1 ps at FF, no clock pin over 60 ps at TT and no data pin over 320 ps.
 
-The flow has changed since run 10: clock pins far from their driver get a
-buffer after the tree is built, and repair keeps 30% slew and 15 ps setup
-margins. Run 11 took it to global route only (`runs/far-clock-sinks.rst`),
-with no clock pin over 60 ps at TT on placement wires against 32 for run
-10's tree, and the west input registers 0.5 ps beyond the port limit there.
-No figure in the table below comes from run 11.
+Routing, DRC and LVS fail on a fault of the ECO stage. It extracted
+parasitics before writing its database, which dropped 163,006 of the
+router's 163,495 patches, so the final database breaks minimum area and
+corner spacing, and the GDS lacks 12 shapes of the database. The ECO now
+extracts in a session of its own and writes its database first (commit
+1bc6d9c). On run 14's router database it keeps every patch, and taken
+through finish, its database passes sign-off's LVS in a run of its own
+(its DRC was not run to its end). The project's own power-ratio script
+stopped on the idle window's dump (cause not found), the clock tree misses the specification's
+skew and insertion targets (`core_clk` skew 81.6 ps and latest sink 455.8
+ps, against 42.1 and 421 ps), and the models' `xfm_valid` arc is 12.6 ps
+early at SS and 13.6 ps at FF, against 3 ps. Every miss stands in
+`signoff/pending` with its figure and cause.
+
+The flow has changed since run 14 only in the ECO fix above. RTL and
+constraints are those of run 14.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -56,26 +54,27 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: setup -6.5 ps at SS on 4 of 33,747 endpoints (refit unit); met at TT and FF | run 10, `runs/idle-tree-signoff.rst` |
-| hold at SS and FF | met | sign-off: -1.4 ps at FF on one scan path (generator); met at SS and TT | run 10 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +15.9 ps at SS | run 14, `runs/release-run.rst` |
+| hold at SS and FF | met | sign-off: met; worst +1.1 ps at FF, +9.0 ps at SS | run 14 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 97,762 standard cells after routing | run 10, `make slvt-share` |
-| SLVT share | at most 32% of cells | 15.1% of standard cells | run 10, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.53% at the end | run 10, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 10, `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; functional port registers within 37.5 ps of the mean at SS; two scan port registers at 43.6 and 43.7 ps (at most 42.1 ps), which fails sign-off's port skew | run 10, `make clock-report-final` |
-| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 137.7 ps, latest sink 472.6 ps; clock slew over 60 ps at TT on 22 of 16,334 clock pins (sign-off) | run 10, `make clock-report-final` |
-| routing | clean | router clean after seven iterations; sign-off's routing, LVS and DRC (87 of 435 windows) pass | run 10 |
-| static IR drop | 3% per rail | sign-off: 1.72% on VDD, 1.44% on VSS | run 10 |
-| idle power | at most 15% of full load | 14.3% (2.91 of 20.37 mW) on the final netlist with extracted parasitics | run 10, `make power-ratios` |
+| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 96,753 standard cells after routing | run 14, `make slvt-share` |
+| SLVT share | at most 32% of cells | 15.6% of standard cells | run 14, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.40% at the end | run 14, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 14, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; every port register within 34.0 ps of the mean at SS (at most 42.1 ps); sign-off's port skew passes | run 14, `make clock-report-final` |
+| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 81.6 ps, latest sink 455.8 ps; sign-off's clock slew passes at every corner | run 14, `make clock-report-final` |
+| routing | clean | router clean after seven iterations; sign-off's routing (34,041 markers), DRC (29,113 in sampled windows) and LVS (12 shapes) fail, because the ECO's extraction dropped the router's patches | run 14 |
+| static IR drop | 3% per rail | sign-off: 1.65% on VDD, 1.44% on VSS | run 14 |
+| idle power | at most 15% of full load | 14.3% (2.91 of 20.37 mW) on run 10's final netlist with extracted parasitics; not measured on run 14 (the script stopped on the idle dump) | run 10, `make power-ratios` |
 | half-load power | at most 70% of full load | 58.2% (11.86 of 20.37 mW), same conditions | run 10, `make power-ratios` |
-| data slew | 320 ps | sign-off: 23 pins over at FF, worst 326.7 ps; none at SS or TT | run 10 |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 10, `make scan-shift` |
+| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 14 |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 14, `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. The release record, its views and
+its known limitations are in `doc/release.rst`.
 
 ## Use
 
@@ -103,7 +102,7 @@ keep-outs and the power grid's reach to every cell, which only a legalized
 placement shows.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make place
-cts route finish`, on 12 threads; run 10's router took 2 h 52 min), runs the
+cts route finish`, on 12 threads; run 14's router took 3 h 4 min), runs the
 whole sign-off command and then the project's own scripts. The finish stage
 first runs the ECO (`make eco`, `flow/eco.tcl`): Vt swaps that keep every
 wire, and only if misses are left, buffers and a second detailed route of
