@@ -147,9 +147,14 @@ The project's own checks
    * - ``make power-ratios``
      - fail: ``read_vcd`` stops on the idle window's dump with
        ``Error: power_ratios.tcl, 120 stoll``, and the bad-input case stops
-       the same way. That dump's last time stamp is 175,557 ps, 557 ps after
-       the window starts, although its simulation ran to the window's end.
-       The cause has not been found
+       the same way. The cause, found after the run: the dump holds the
+       bench's real ``core_period_ns``, whose identifier is ``#x*``, and
+       ``read_vcd`` takes the identifier after its value change
+       (``r0.842 #x*``) for a time stamp. With the dumps cut down to ``dut``,
+       the script reads run 14's three windows and measures idle 14.3% and
+       half load 57.5% (verification document, section "Power ratios").
+       The dump's time stamps run to the window's end; an earlier reading
+       of 557 ps was of the first three only
    * - ``make clock-report-final``
      - fail: ``core_clk`` skew 81.6 ps (at most 42.1 ps) and latest sink
        455.8 ps (at most 421 ps), the core reset synchronizer
