@@ -256,8 +256,22 @@ views-check-case`` must fail on a copy of a model without the setup arc of
 The check fails on ``xfm_valid``. Its model arc is 12.6 ps early at SS and
 13.6 ps early at FF (run 10: 9.7 and 10.3 ps), because the model leaves out
 the wire between its driver and the pin. In run 14 that driver is a BUFx24
-that timing-driven placement inserted 45.7 um from the pin. Until the
-driver is placed at the pin, the top must add 14 ps to that arc.
+that timing-driven placement inserted 45.7 um from the pin. The same
+holds, to a smaller degree, for the outputs that the check does not
+compare. ``make views-outputs`` times every clock-to-output arc of the 101
+outputs other than ``scan_out`` on the final database and SPEF, in the way
+``scripts/views/database_arcs.tcl`` does, with each port's output load from
+the pin table, and sets it against the model at the same load. On run 14's
+final database (the script run on it after the run) the model is early on
+every one of the 202 arcs at both corners: by 0.4 to 12.6 ps at SS, where
+six arcs lie beyond the check's tolerance (both ``xfm_valid`` arcs, and the
+rise arcs of ``xfm_last`` by 6.3 ps, its port buffer 48.3 um from the pin,
+``xfm_data[14]`` by 6.1 ps, 29.3 um, ``xfm_data[27]`` by 6.0 ps and
+``xfm_data[28]`` by 5.4 ps), and by 0.4 to 13.6 ps at FF, where 31 arcs of
+``xfm_*`` outputs lie beyond it (``xfm_last`` 6.9 ps, every other one at
+most 5.7 ps). Until the output drivers are placed at their pins, the top
+must add 14 ps to the ``xfm_valid`` arcs and 7 ps to every other ``xfm_*``
+output arc.
 
 Clocks
 ======

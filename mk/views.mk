@@ -1,4 +1,4 @@
-.PHONY: views views-check views-check-case
+.PHONY: views views-check views-check-case views-outputs
 
 VIEWS = build/views
 VIEWS_ODB ?= $(FINAL_ODB)
@@ -66,6 +66,19 @@ views-check-case: views $(VIEWS)/database_ss.tsv $(VIEWS)/database_ff.tsv
 	grep "^views_check: ss: xfm_ready setup rise (core_clk): no arc in the model" $(VIEWS)/dropped_setup.log
 	! $(VIEWS_CHECK) --work $(VIEWS)/late_output --edit tests/cases/views/late_output.json > $(VIEWS)/late_output.log
 	grep "^views_check: ff: desc_ready clock_to_output rise (core_clk): model .*: FAIL" $(VIEWS)/late_output.log
+
+# every output's clock-to-output arc in both models against the database, a report for the integration notes
+$(VIEWS)/outputs_%.tsv: $(VIEWS_ODB) $(VIEWS_SPEF) scripts/views/output_arcs.tcl
+	mkdir -p $(VIEWS)
+	test -n "$(VIEWS_LIBS_$*)"
+	VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_ARCS=$@.part \
+		openroad -no_splash -no_init -exit scripts/views/output_arcs.tcl \
+		> $(VIEWS)/outputs_$*.log 2>&1 || { tail -20 $(VIEWS)/outputs_$*.log; exit 1; }
+	mv $@.part $@
+
+views-outputs: views $(VIEWS)/outputs_ss.tsv $(VIEWS)/outputs_ff.tsv
+	python3 scripts/views/output_report.py $(VIEWS)/lucerne_gme_ss.lib $(VIEWS)/outputs_ss.tsv
+	python3 scripts/views/output_report.py $(VIEWS)/lucerne_gme_ff.lib $(VIEWS)/outputs_ff.tsv
 
 # the rebuilt check of the whole sign-off run compares the committed views with these
 signoff-run: views
