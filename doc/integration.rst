@@ -8,8 +8,10 @@ transform across a channel on the east side, APB reaches it from the north,
 and clocks, resets and scan enter from the south. The pins, budgets and
 floorplan are derived in the design specification, section "Floorplan and
 budgets". These notes give what the chip integration must provide and may
-assume. Figures that come from a run name it. Run 14 is the latest, and its
-database is that of release 1.0.
+assume. Figures that come from a run name it. Run 15 is the latest, and its
+database is that of release 1.0. Run 14 built the same database to the
+router's output, and figures of run 14 that run 15 did not measure again
+say so.
 
 Pins and budgets
 ================
@@ -261,8 +263,8 @@ holds, to a smaller degree, for the outputs that the check does not
 compare. ``make views-outputs`` times every clock-to-output arc of the 101
 outputs other than ``scan_out`` on the final database and SPEF, in the way
 ``scripts/views/database_arcs.tcl`` does, with each port's output load from
-the pin table, and sets it against the model at the same load. On run 14's
-final database (the script run on it after the run) the model is early on
+the pin table, and sets it against the model at the same load. On run 15's
+final database (and on run 14's, with the same figures) the model is early on
 every one of the 202 arcs at both corners: by 0.4 to 12.6 ps at SS, where
 six arcs lie beyond the check's tolerance (both ``xfm_valid`` arcs, and the
 rise arcs of ``xfm_last`` by 6.3 ps, its port buffer 48.3 um from the pin,
@@ -523,26 +525,13 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 14, the database of release 1.0, which is not
-signed off. Its open items stand in the sign-off pending list and in the run
-record "Release run on 28ee1e7 (run 14)". Slack in both modes at SS, TT and
-FF, clock slew and port skew, data slew, routing and the static drop pass.
-Those that reach the chip integration are these:
-
-- The GDS of run 14 breaks M2 and M3 corner spacing and V1 enclosure by
-  M2 (29,113 markers in the deck's sampled windows) and lacks 12 M2 shapes
-  of the database, because its ECO stage dropped the router's patches. The
-  ECO has been corrected, and the GDS is not fit for tape-out until a run
-  of the corrected flow passes DRC and LVS.
-- ``scan_en`` and ``scan_mode`` have no port buffer, because both modes'
-  constraints hold them constant.
-- The ``xfm_valid`` clock-to-output arc of the models is about 14 ps early
-  (View check above).
-- The clock tree's skew (81.6 ps for ``core_clk``) and latest sink (455.8
-  ps) exceed the specification's tree targets, although every port register
-  lies within 34.0 ps of the mean arrival.
-- The power ratios were not measured on run 14's netlist. The figures below
-  are run 10's.
+The views are those of run 15, the database of release 1.0, on which the
+whole sign-off run gives SIGNOFF PASS (record "Release 1.0 run on f109a8a
+(run 15)"). What reaches the chip integration: the models' output arcs are
+early (View check above); the clock tree exceeds the specification's skew
+and insertion targets (``core_clk`` 81.6 ps and 455.8 ps) while every port
+register lies within 34.0 ps of the mean; ``scan_en`` and ``scan_mode``
+have no port buffer, because both modes' constraints hold them constant.
 
 The SRAMs have only typical Liberty views, and the same view stands in at SS
 and FF. Their timing is derated by 10% in the block's constraints, but every

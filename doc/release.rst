@@ -1,27 +1,25 @@
-===================================
-Lucerne-GME release 1.0 candidate
-===================================
+==========================
+Lucerne-GME release 1.0
+==========================
 
-The release 1.0 candidate is the block as it is handed to chip
-integration. Its RTL and constraints are those of commit 28ee1e7, and its flow
-differs from that commit only in the ECO correction described below. The release database is
-that of run 14, which built the block from a clean checkout of 28ee1e7
-(``runs/release-run.rst``).
+Release 1.0 is the block as it is handed to chip integration, tagged
+``v1.0``. Its database is that of run 15 (``runs/release-1.0.rst``), which
+built the block in a clean clone of commit 766ba55 through detailed
+routing and ran the finish stage, the views, the whole sign-off run and
+the project's own scripts at commit f109a8a, which changes no input of
+the stages before finish. The commits after f109a8a up to the tag change
+only records, documents, the pending list and the committed views. The
+views name commit 1bc6d9c, the last one to change the RTL, the constraints
+or the flow.
 
 Status
 ======
 
-The block is not signed off. The whole sign-off run of run 14 passes slack
-in both modes at SS, TT and FF, clock and data slew, port skew, routing, the
-static drop, equivalence, gate-level simulation, power and every check of
-the function, and fails DRC and LVS. Its ECO extracted parasitics before
-writing its database, which dropped the router's patches, so the GDS breaks
-M2 and M3 corner spacing and V1 enclosure. The ECO has since been
-corrected, and the release is tagged ``v1.0`` only when a run of the
-corrected flow passes DRC and LVS. Of the project's own scripts, the four-state check, scan shift,
-utilization and SLVT share pass, and the power ratios (not read on run 14),
-the clock tree targets and the ``xfm_valid`` model arc fail. Every open item
-stands in ``signoff/pending`` with its figure and cause.
+Sign-off's whole run on run 15 gives SIGNOFF PASS: 29 checks pass and
+frozen, antenna, levels, faults and record are not applicable. The block
+is not signed off by the project's own targets: the clock report and the
+view check fail, as listed below, and stand in ``signoff/pending``.
+``signoff run --release`` was not run, since those items are open.
 
 Views
 =====
@@ -66,34 +64,38 @@ Building the release
 ====================
 
 ``make signoff`` in a clean checkout rebuilds the database, the views and
-every check. Run 14 ran its steps one at a time, as follows, so that the
-ECO's second step was left out:
+every check. Run 15 ran its steps one at a time, as follows, so that the
+views could be copied into ``views/`` before the sign-off run compares
+them:
 
 .. code-block:: text
 
    make place cts global-route detail-route
-   ECO_WIRES=0 make finish
+   make finish
    make views
    cp build/views/lucerne_gme.lef build/views/lucerne_gme_*.lib views/
    make signoff-run & make -k signoff-own
 
-On run 14 the ECO's swaps left no violation, so its second step did not
-run and ``ECO_WIRES=0`` changed nothing. When that step runs, it costs a
-second detailed route of about the first one's length (3 h 4 min on 12
-threads in run 14).
+On run 15 the ECO's Vt swaps left no violation, so its second step, which
+costs a second detailed route of about the first one's length, did not
+run. The router took 3 h 29 min on 12 threads.
 
 Known limitations
 =================
 
-- The GDS of run 14 fails DRC and LVS as described above.
+- The clock tree exceeds the specification's skew and insertion-delay
+  targets (``core_clk`` skew 81.6 ps and latest sink 455.8 ps against 42.1 and 421 ps), although every port register lies within 34.0 ps of
+  the mean arrival and sign-off's timing, clock slew and port skew pass.
+- The models' clock-to-output arcs are early, by up to 12.6 ps at SS
+  and 13.6 ps at FF on ``xfm_valid`` and up to about 7 ps on the other
+  ``xfm_*`` outputs, because some output drivers lie far from their pins
+  (integration notes, "View check").
 - The SRAMs have typical Liberty views only, and they stand in the GDS as
   their LEF outlines, because the platform has no layout for them. Every
   timing arc and power figure through an SRAM is an estimate.
 - DRC runs on 87 of the die's 435 windows, and LVS traces the GDS's metal
   and vias to the cells' pins, as the kit has no LVS deck.
-- The ``xfm_valid`` clock-to-output arc of the models is 12.6 ps early at SS
-  and 13.6 ps at FF.
-- ``scan_en`` and ``scan_mode`` have no port buffer.
-- The clock tree exceeds the specification's skew and insertion-delay
-  targets, and the power ratios were last measured on run 10's netlist
-  (idle 14.3%, half load 58.2%).
+- ``scan_en`` and ``scan_mode`` have no port buffer, since both modes'
+  constraints hold them constant.
+- The block has 96,753 standard cells against the specification's figure
+  of about 50,000.

@@ -5,7 +5,7 @@ Runs
 One row a flow run, newest last. Timing is at the slow corner with 5%
 derates and 25 ps of setup uncertainty, as the flow reports it: with ideal
 clocks after placement, and with the built tree and global-route parasitics
-at global route. The final databases of runs 8, 10 and 14 are timed by the sign-off command
+at global route. The final databases of runs 8, 10, 14 and 15 are timed by the sign-off command
 instead, with its own extraction, at SS. Area is standard-cell area from
 the synthesis report. Hold, overflow and DRC count are not reported before
 routing.
@@ -194,3 +194,15 @@ routing.
      - 0 (global route)
      - 0 after the seventh iteration, 30,386 after the first; sign-off DRC 29,113 markers in sampled windows, from the ECO's dropped patches
      - ``release-run.rst``
+   * - 15
+     - 766ba55 to detailed routing, finish and sign-off at f109a8a, every stage of ``make signoff`` in a clean clone
+     - 6
+     - GDS with the ECO stage and a whole sign-off run, release 1.0
+     - 88,309
+     - 12,285
+     - +15.9 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +1.1 ps at FF (sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration, 30,386 after the first; sign-off routing, DRC and LVS pass
+     - ``release-1.0.rst``

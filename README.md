@@ -10,37 +10,24 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 14's final database (die 285.17 x 145.26 um): lane array green,
-generator yellow, scorer cyan, refit magenta, match writer red, registers
-dark green, other logic grey, with the signal wiring on M4 to M7 drawn over
-them. The picture is made by `make picture`.
+Run 15's final database, that of release 1.0 (die 285.17 x 145.26 um):
+lane array green, generator yellow, scorer cyan, refit magenta, match
+writer red, registers dark green, other logic grey, with the signal wiring
+on M4 to M7 drawn over them. The picture is made by `make picture`.
 
-**Status: not signed off.** The release 1.0 candidate (`doc/release.rst`,
-not yet tagged) comes from run 14 (`runs/release-run.rst`), which built the
-block from a clean clone of commit 28ee1e7 on 12 threads, ran the ECO and
-the whole sign-off command, and then the project's own scripts. Its ECO
-needed only three Vt swaps, so its final database is the one that `make
-signoff` makes. The verdict is SIGNOFF FAIL with 23 checks passing. Slack,
-clocks and electrical failed only because their pending rows found nothing
-to fail, and the rows are removed: functional setup +15.9 ps at SS, hold
-+1.1 ps at FF, no clock pin over 60 ps at TT and no data pin over 320 ps.
-
-Routing, DRC and LVS fail on a fault of the ECO stage. It extracted
-parasitics before writing its database, which dropped 163,006 of the
-router's 163,495 patches, so the final database breaks minimum area and
-corner spacing, and the GDS lacks 12 shapes of the database. The ECO now
-extracts in a session of its own and writes its database first (commit
-1bc6d9c). On run 14's router database it keeps every patch, and taken
-through finish, its database passes sign-off's LVS in a run of its own
-(its DRC was not run to its end). The project's own power-ratio script
-stopped on the idle window's dump (cause not found), the clock tree misses the specification's
-skew and insertion targets (`core_clk` skew 81.6 ps and latest sink 455.8
-ps, against 42.1 and 421 ps), and the models' `xfm_valid` arc is 12.6 ps
-early at SS and 13.6 ps at FF, against 3 ps. Every miss stands in
-`signoff/pending` with its figure and cause.
-
-The flow has changed since run 14 only in the ECO fix above. RTL and
-constraints are those of run 14.
+**Status: signed off by the sign-off command, not by the project's own
+targets.** Release 1.0 (`doc/release.rst`, tag `v1.0`) comes from run 15
+(`runs/release-1.0.rst`): every step of `make signoff` on 12 threads in a
+clean clone, with the finish stage, views and sign-off at commit f109a8a.
+The whole sign-off run gives SIGNOFF PASS (29 checks pass; frozen,
+antenna, levels, faults and record not applicable): functional setup
++15.9 ps at SS, hold +1.1 ps at FF, routing, DRC and LVS clean, IR drop
+1.65% / 1.44%. Of the project's own scripts, xcheck, scan shift,
+utilization, SLVT share and both power ratios pass; the clock report
+fails (`core_clk` skew 81.6 ps and latest sink 455.8 ps against 42.1 and
+421 ps, `apb_clk` skew 55.1 ps) and the view check fails on the
+`xfm_valid` arc (12.6 ps early at SS, 13.6 ps at FF). These, and the cell
+count against the plan, stand in `signoff/pending` with their causes.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -54,22 +41,22 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +15.9 ps at SS | run 14, `runs/release-run.rst` |
-| hold at SS and FF | met | sign-off: met; worst +1.1 ps at FF, +9.0 ps at SS | run 14 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +15.9 ps at SS | run 15, `runs/release-1.0.rst` |
+| hold at SS and FF | met | sign-off: met; worst +1.1 ps at FF, +9.0 ps at SS | run 15 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 96,753 standard cells after routing | run 14, `make slvt-share` |
-| SLVT share | at most 32% of cells | 15.6% of standard cells | run 14, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.40% at the end | run 14, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 14, `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; every port register within 34.0 ps of the mean at SS (at most 42.1 ps); sign-off's port skew passes | run 14, `make clock-report-final` |
-| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 81.6 ps, latest sink 455.8 ps; sign-off's clock slew passes at every corner | run 14, `make clock-report-final` |
-| routing | clean | router clean after seven iterations; sign-off's routing (34,041 markers), DRC (29,113 in sampled windows) and LVS (12 shapes) fail, because the ECO's extraction dropped the router's patches | run 14 |
-| static IR drop | 3% per rail | sign-off: 1.65% on VDD, 1.44% on VSS | run 14 |
-| idle power | at most 15% of full load | 14.3% (2.91 of 20.37 mW) on run 10's final netlist with extracted parasitics; not measured on run 14 (the script stopped on the idle dump) | run 10, `make power-ratios` |
-| half-load power | at most 70% of full load | 58.2% (11.86 of 20.37 mW), same conditions | run 10, `make power-ratios` |
-| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 14 |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 14, `make scan-shift` |
+| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 96,753 standard cells after routing | run 15, `make slvt-share` |
+| SLVT share | at most 32% of cells | 15.6% of standard cells | run 15, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.40% at the end | run 15, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 15, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; every port register within 34.0 ps of the mean at SS (at most 42.1 ps); sign-off's port skew passes | run 15, `make clock-report-final` |
+| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 81.6 ps, latest sink 455.8 ps; sign-off's clock slew passes at every corner | run 15, `make clock-report-final` |
+| routing | clean | router clean after seven iterations; sign-off's routing, DRC (87 sampled windows) and LVS pass (0 markers, 0 shorts, 0 opens) | run 15 |
+| static IR drop | 3% per rail | sign-off: 1.65% on VDD, 1.44% on VSS | run 15 |
+| idle power | at most 15% of full load | 14.3% (2.933 of 20.574 mW) on the final netlist with extracted parasitics, standard cells at TT | run 15, `make power-ratios` |
+| half-load power | at most 70% of full load | 57.5% (11.839 of 20.574 mW), same conditions | run 15, `make power-ratios` |
+| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 15 |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 15, `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
@@ -125,7 +112,7 @@ Other targets: `make triage` (failing endpoints of the placed design by
 unit), `make cases` (regenerates the bench vectors from the model),
 `make views` (the hand-off views: GDS, LEF, SS and FF timing models written
 one corner a session, netlist, SPEF and both modes' SDC, in `build/views`;
-the LEF and models are also committed in `views/`), `make picture` (the layout picture above).
+the LEF and models are also committed in `views/`), `make views-outputs` (every output's clock-to-output arc in both models against the routed database, a report), `make picture` (the layout picture above).
 
 Tools the project needs: `signoff`, the sign-off command, whose SIGNOFF PASS
 alone counts as signed off; OpenROAD-flow-scripts with OpenROAD and Yosys
