@@ -432,6 +432,13 @@ starts at an SRAM begins with 218 ps of clock to output, derated by 10% to
 one register stage on each side of the macro. These SRAM figures rest on a
 typical-only Liberty view and are estimates.
 
+Setup is repaired twice before routing. After detailed placement the flow
+sizes cells and swaps their Vt with ideal clocks and no margin
+(``flow/post_detail_place.tcl``), because at synthesis sizes the scorer's
+projector leaves placement about 60 ps short (run 17), beyond the budget of
+about 5% of the period. After the clock tree it repairs again with a 15 ps
+margin, which covers the loss from global route to the routed database.
+
 Checks
 ------
 
