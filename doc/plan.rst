@@ -526,7 +526,9 @@ net that has lost its wire to the router.
 Only what is left after that goes to the second step, and so does a port
 that meets anything but a buffer: it gets one (ahead of the swaps, since
 design repair stopped on a trial with RSZ-0074 when the buffers came after
-them), and design and timing repair run with the flow's margins (10 ps of hold, none of setup), only new and resized
+them), and design and timing repair run with 3 ps of setup and hold margin
+(the ECO times the extraction that sign-off reads, and the flow's own
+margins made run 18's ECO add 476 cells for a 4.1 ps hold miss), only new and resized
 cells are legalized, and every net whose pins changed or moved is routed
 again. Ports that both modes' constraints hold constant (``scan_en`` and
 ``scan_mode``) switch in no timed mode, for which sign-off asks no port

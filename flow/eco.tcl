@@ -307,6 +307,12 @@ if {[violations]} {
 if {!$wires && ([violations] > 0 || $port_buffers > 0)} {
   puts "eco: ECO_WIRES=0: the flow's repair does not run, and what the swaps left stays"
 } elseif {[violations] > 0 || $port_buffers > 0} {
+  # The flow's margins (15 ps of setup, 10 ps of hold) added 476 cells for run 18's 4.1 ps hold miss at FF,
+  # and the router then stopped on a pin without an access point (DRT-1231) in each of its three attempts. The
+  # ECO times the extraction that sign-off reads (run 15: within 0.3 ps of it), so 3 ps of margin serves,
+  # and mended the same miss with 50 cells on a trial.
+  set ::env(SETUP_SLACK_MARGIN) 3
+  set ::env(HOLD_SLACK_MARGIN) 3
   start_incremental
   repair_design_helper
   repair_timing_helper
