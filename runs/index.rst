@@ -230,3 +230,15 @@ routing.
      - 0 (global route)
      - 31,132 after the first iteration (run 15: 30,386)
      - ``grid-and-ports.rst``
+   * - 18
+     - 34bb300, from an empty build folder
+     - 6
+     - ECO's second detailed route, 12 threads; stopped on DRT-1231 in all three attempts
+     - 88,309
+     - 12,285
+     - -1.9 (placement), +15.0 (global route)
+     - -3.1 (placement)
+     - 383 hold buffers at global route
+     - 0 (global route)
+     - 0 after the seventh iteration, 30,879 after the first
+     - ``placement-repair.rst``

@@ -6,8 +6,8 @@ Run 18 is the first ``make signoff`` of the changes since release 1.0:
 the grid over the SRAMs, the IR sources at the regular bump grid, the
 port buffers fixed at their pins, and a setup repair after detailed
 placement. It ran on 12 threads at commit 34bb300 from an empty build folder, and
-was meant to give the views committed for release 1.1. Its ECO added 440
-hold buffers, and the detailed route after them stopped three times on pins
+was meant to give the views committed for release 1.1. Its ECO added 476
+cells, mostly for hold, and the detailed route after them stopped three times on pins
 without an access point, so no view, sign-off run or own check of it
 exists.
 
@@ -82,8 +82,9 @@ ECO
 
 The ECO timed the routed database on its own extraction and found hold
 7.6 ps short at FF. Its Vt swaps mended part of it, and the flow's repair,
-with its margins of 15 ps of setup and 10 ps of hold, did the rest with 440
-hold buffers:
+with its margins of 15 ps of setup and 10 ps of hold, did the rest. It
+found 437 hold endpoints below the margin and reported 210 hold buffers,
+and the ECO counted 476 new cells, 441 of them BUFx2:
 
 .. code-block:: text
 
@@ -113,7 +114,7 @@ The attempts left 2,594, 3,979 and 5,370 violations after their first
 iteration and 1,375, 2,760 and 4,141 after their second, so each attempt
 started further from a clean route. Every pin named is a scan flop's D, SE
 or SI pin. The third stop ends the ECO with an error, and the run was
-stopped there, 2 h 30 min after the ECO began.
+stopped there, about 2 h 30 min after the ECO began.
 
 The margins are the cause of the size of this ECO. The ECO times the
 extraction that sign-off reads (run 15's ECO read 15.9 ps of setup and
@@ -127,12 +128,12 @@ database (3 threads, beside the router) gave:
    * - margins (setup, hold)
      - FF hold after repair
      - cells added
-     - hold buffers
+     - hold buffers reported
      - nets without wires
    * - 15 ps, 10 ps (run 18)
      - +10.0 ps
      - 476
-     - 440
+     - 210
      - 490
    * - 15 ps, 3 ps (trial)
      - +3.0 ps

@@ -29,12 +29,17 @@ arcs of `xfm_*` outputs (6 arcs at SS and 31 at FF, `xfm_valid` 12.6 ps
 early at SS and 13.6 ps at FF). These, and the cell count against the plan,
 stand in `signoff/pending` with their causes.
 
-Since release 1.0 the power grid runs over the SRAMs, the IR analysis is
-fed at the regular bump grid alone, every output's buffer is fixed beside
-its pin, and the view check compares every port's arcs (floorplan document,
-Layers and power grid and Port buffers). Run 17 took these changes to
-global routing with no overflow and setup at the repair margin
-(`runs/grid-and-ports.rst`). No whole run of them has been made yet, so the
+Release 1.1 changes the floorplan, grid, placement and views of the
+frozen design. The power grid runs over the SRAMs, the IR analysis is fed
+at the regular bump grid alone, every output's buffer is fixed beside its
+pin, setup is repaired once after detailed placement, and the view check
+compares every port's arcs (floorplan document, Layers and power grid,
+Port buffers and Setup budget). Run 18 built commit 34bb300 to a routed
+database, clean after seven router iterations. The ECO then added 476 cells,
+mostly for hold, and its detailed route stopped on pins without an access point in
+all three attempts. The ECO's
+repair margins have since been cut to 3 ps (`runs/placement-repair.rst`).
+No whole run of these changes has finished, so the committed views and the
 figures below are release 1.0's unless a row says otherwise.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
