@@ -148,8 +148,11 @@ database (3 threads, beside the router) gave:
 
 The other 35 cells in both trials are repair_design's buffers for the slew
 and capacitance margins. The ECO's repair now runs with 3 ps of setup and
-hold margin (``flow/eco.tcl``). No detailed route of the smaller ECO has
-been made, so whether it avoids the stops is not known.
+hold margin (``flow/eco.tcl``). ``make eco`` with it on run 18's routed
+database added the same 50 cells, and its router read 1,519 violations at
+80% of its first iteration (run 18's first attempt: 1,623), so the router
+revisits the whole block even for this ECO. It was stopped there, and
+whether the smaller ECO avoids the stops is not known.
 
 Not run
 =======
