@@ -533,11 +533,24 @@ cells are legalized, and every net whose pins changed or moved is routed
 again. Ports that both modes' constraints hold constant (``scan_en`` and
 ``scan_mode``) switch in no timed mode, for which sign-off asks no port
 buffer, and are left as they are: a buffer there would route every net
-again. The result,
-``5_4_eco.odb``, replaces ``5_route.odb`` for the finish stage. Note that
-the detailed router routes every net again in its first iteration, so an ECO
-that changes a wire costs about as much as the flow's own detailed route.
-When nothing is left after the first step, the router does not run.
+again. When nothing is left after the first step, the router does not run.
+
+Before the router runs, the ECO removes the clock tree's non-default rules
+(double spacing) from the 477 root nets of the tree. On a routed database
+the router took these nets up again and could not meet double spacing at
+their M1 and M2 pin access beside the rails. Run 18's ECO routes kept
+thousands of spacing markers at these nets and stopped on pins without an
+access point. The
+wires already keep the rule, and sign-off's DRC checks the kit's own
+spacing. With the rules removed, run 19's first pass routed its 48 changed
+nets clean in three iterations and 16 min.
+
+The ECO runs twice. The first pass times its new nets on placement
+estimates until they are routed, and the second pass repairs what the
+first pass's own extraction shows (run 19: one SRAM data input 2.8 ps short
+of hold at FF after the first pass). With nothing left the second pass
+changes no cell and only extracts again. Its result, ``5_4_eco.odb``,
+replaces ``5_route.odb`` for the finish stage.
 
 Floorplan and budgets
 =====================

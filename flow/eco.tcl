@@ -3,7 +3,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set started [clock seconds]
 
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(ECO_INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -33,7 +33,7 @@ proc report_corners {stage} {
 
 # The routed database's parasitics come from a session of their own (flow/eco_extract.tcl), because
 # extract_parasitics drops the router's patches from the database it reads, and this one is written out.
-read_parasitics $::env(OBJECTS_DIR)/5_4_eco_input.spef
+read_parasitics $::env(ECO_INPUT_SPEF)
 report_corners routed
 
 remove_fillers
@@ -426,7 +426,22 @@ if {$added_count == 0 && $rewired == 0 && $unwired == 0} {
 } else {
   # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch.
   # Removing that net's wire too lets it route the pin afresh.
-  set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
+  # The tree's root nets carry the clock tree's double-spacing rules. On a routed database the router takes
+  # them up again and cannot meet double spacing at their M1 and M2 pin access beside the rails: of 4,141
+  # markers after the second iteration of run 18's last ECO route, 3,828 were M1 and M2 spacing at these nets
+  # and their neighbours, with 451 of the 477 nets that have a rule among them. Their wires already keep the
+  # rule, so the ECO drops it and the router checks them to the kit's own spacing, as sign-off's DRC does.
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rule_nets
+    }
+  }
+  puts "eco: non-default rules removed from $rule_nets clock nets"
+
+  set reports $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_OUTPUT_ODB)]]
+  set route_arguments [list -output_drc ${reports}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_arguments} message]
@@ -448,7 +463,7 @@ if {$added_count == 0 && $rewired == 0 && $unwired == 0} {
     }
   }
   set router_violations [drt::detailed_route_num_drvs]
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  check_antennas -report_file ${reports}_antennas.log
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -456,12 +471,12 @@ global_connect
 check_placement
 
 # written ahead of the extraction, which drops the router's patches
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(ECO_OUTPUT_ODB)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco_output.spef
-read_parasitics $::env(OBJECTS_DIR)/5_4_eco_output.spef
+write_spef $::env(ECO_OUTPUT_SPEF)
+read_parasitics $::env(ECO_OUTPUT_SPEF)
 report_corners final
 puts "eco: [expr {[info exists router_violations] ? "$router_violations router violations" : "not routed"}],\
   [expr {([clock seconds] - $started) / 60}] min"
