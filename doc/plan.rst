@@ -543,7 +543,7 @@ thousands of spacing markers at these nets and stopped on pins without an
 access point. The
 wires already keep the rule, and sign-off's DRC checks the kit's own
 spacing. With the rules removed, run 19's first pass routed its 48 changed
-nets clean in three iterations and 16 min.
+nets clean in four iterations and 16 min.
 
 The ECO runs twice. The first pass times its new nets on placement
 estimates until they are routed, and the second pass repairs what the
