@@ -511,7 +511,16 @@ routed tree. The extraction is kept out of the ECO's own session because
 reads, and the ECO writes its database out before its final extraction for
 the same reason. The repair comes in two steps.
 
-The first changes no wire. In this kit the SLVT, LVT and RVT versions of a
+A port register's gate can come out of the clock tree step behind a
+far-sink buffer of its own, when its copy was tapped on a net far from it
+(section "Clock trees"). In run 18 three west-port gates ended so, and their
+``y_q`` and ``eof_q`` flops clocked 57.6 ps after the mean at SS, beyond the
+42.1 ps port window. The ECO therefore first takes every port register
+whose late arrival lies more than 30 ps after the mean, and where its gate
+is driven by a buffer of its own, it taps that buffer one level up the
+tree and gives the buffer and the gate SLVT.
+
+The first repair step changes no wire. In this kit the SLVT, LVT and RVT versions of a
 cell have the same outline and pin shapes (all 450 pairs in the three
 libraries compare equal by the ECO's own footprint test), so a Vt swap
 leaves every routed wire connected as it was. The driver of each pin over

@@ -298,6 +298,96 @@ proc setup_vt_swaps {} {
   puts "eco: [dict size $swapped] cells on setup paths swapped to a faster Vt"
 }
 
+# late port gates
+# Port budgets count from the mean clock arrival. The tree step taps a port register's gate on a net that
+# arrives near the mean, but the far-sink pass after it can then put a buffer of its own in front of that
+# gate, and run 18's flops behind three such gates (y_q and eof_q of the west port) clocked 57.6 ps after
+# the mean at SS. Each such buffer is tapped one level up the tree instead, and it and its gate take SLVT.
+set port_clock_window 30
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc faster_master {inst} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+proc late_port_buffers {window} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set cells [get_fanout -from [get_ports {desc_* xfm_* scan_in*} -filter "direction == input"] \
+    -endpoints_only -only_cells -flat]
+  lappend cells {*}[get_fanin -to [get_ports {desc_* xfm_* scan_out*} -filter "direction == output"] \
+    -startpoints_only -only_cells -flat]
+  set buffers {}
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {$late <= $window} {
+        continue
+      }
+      # flop, its gate, the gate's own buffer, and the tree buffer that drives it
+      set gate [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        continue
+      }
+      set gate_input [[$gate getInst] findITerm CLK]
+      set buffer [net_driver [$gate_input getNet]]
+      if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]
+          || [llength [[$buffer getNet] getITerms]] != 2} {
+        continue
+      }
+      set tap [[[$buffer getInst] findITerm A] getNet]
+      set tree [net_driver $tap]
+      if {$tree eq "NULL" || ![string match BUF* [[[$tree getInst] getMaster] getName]]} {
+        continue
+      }
+      dict set buffers [[$buffer getInst] getName] \
+        [list [$buffer getInst] [$gate getInst] [[[$tree getInst] findITerm A] getNet] $late]
+    }
+  }
+  return $buffers
+}
+
+set late_gates [expr {$wires ? [late_port_buffers $port_clock_window] : {}}]
+dict for {name late} $late_gates {
+  lassign $late buffer gate upper offset
+  foreach inst [list $buffer $gate] {
+    set faster [faster_master $inst]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+    }
+  }
+}
+if {[dict size $late_gates]} {
+  start_incremental
+}
+dict for {name late} $late_gates {
+  lassign $late buffer gate upper offset
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $upper
+  puts [format "eco: port gate %s at %+.1f ps: its buffer %s moved to %s" [$gate getName] $offset $name \
+    [$upper getName]]
+}
+sta::arrivals_invalid
+
 if {[violations]} {
   slew_vt_swaps
   setup_vt_swaps
