@@ -171,9 +171,11 @@ OWN_CHECKS = xcheck scan-shift scan-shift-case utilization utilization-case slvt
 
 .PHONY: signoff signoff-flow signoff-run signoff-own cts route global-route detail-route finish
 
+# The sign-off command and the own checks read the finished database side by side. The command takes its 12
+# jobs and the own checks one at a time, most of them on one core, so together they fit the machine.
 signoff:
 	$(MAKE) signoff-flow
-	$(MAKE) -k signoff-run signoff-own
+	$(MAKE) -k -j2 --output-sync=target signoff-run signoff-own
 
 signoff-flow: place
 	$(MAKE) cts route finish
@@ -184,7 +186,7 @@ signoff-run:
 	signoff run signoff/lucerne_gme.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 
 signoff-own:
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k -j1 $(OWN_CHECKS)
 
 # layout picture of the final database for the README
 PICTURE_ODB ?= $(RESULTS)/6_final.odb
