@@ -152,10 +152,10 @@ test does not pass yet or does not exist yet, and the reason is given.
        pairs across its M4 supply bars, sparse M6 pairs and M7 pairs that
        meet every M8 strap. The IR check is fed at the regular 43.2 um bump
        grid only.
-     - Sign-off's ir check on run 15's routed database with the new grid
-       (1.44% ``VDD``, 1.20% ``VSS``), and the grid, ir and drc checks of
-       the next whole run (``runs/grid-and-ports.rst``). The floorplan
-       check fails a supply strap on M3 to M7 outside an SRAM.
+     - Sign-off's grid, ir and drc checks on run 20's final database, fed
+       at the regular bump sites alone (1.44% ``VDD``, 1.20% ``VSS``,
+       ``runs/eco-clock-rules.rst``). The floorplan check fails a supply
+       strap on M3 to M7 outside an SRAM.
    * - P2
      - The plan leaves output drivers to timing-driven placement, which put
        ``xfm_valid``'s driver 44.7 um from its pin, and the timing models
@@ -167,5 +167,7 @@ test does not pass yet or does not exist yet, and the reason is given.
        placement, ``desc_ready``'s pin moves to the rows south of bank 0,
        and the view check compares every port's arcs.
      - The floorplan check (every output buffer fixed and within 4 um of
-       its pin, with a bad-input case) and ``make views-check`` in the next
-       whole run (``runs/grid-and-ports.rst``).
+       its pin, with a bad-input case) and ``make views-check`` on run 20's
+       final database: 0 of 1,661 arcs beyond the tolerance at SS and at FF,
+       clock-to-output arcs at most 1.22 ps early
+       (``runs/eco-clock-rules.rst``).

@@ -8,10 +8,10 @@ transform across a channel on the east side, APB reaches it from the north,
 and clocks, resets and scan enter from the south. The pins, budgets and
 floorplan are derived in the design specification, section "Floorplan and
 budgets". These notes give what the chip integration must provide and may
-assume. Figures that come from a run name it. Run 15 is the latest, and its
-database is that of release 1.0. Run 14 built the same database to the
-router's output, and figures of run 14 that run 15 did not measure again
-say so.
+assume. Figures that come from a run name it. Run 20 is the latest, and
+its views are the ones committed for release 1.1. It ran the ECO, the
+finish stage and the views on run 18's routed database, and the clean run
+of the release commit is to repeat it. Figures of earlier runs say so.
 
 Pins and budgets
 ================
@@ -157,17 +157,17 @@ neither have the APB inputs that the block does not read (``apb_penable``,
 ``apb_paddr[1:0]``, ``apb_pprot``). The resets have setup arcs only, for
 their rising edge.
 
-.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 14 at SS (``make clock-report-final``)
+.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 20 at SS (``make clock-report-final``)
    :header-rows: 1
 
    * - clock
      - SS
    * - ``core_clk``
-     - 401 ps
+     - 405.9 ps
    * - ``apb_clk``
-     - 258 ps
+     - 265.4 ps
 
-The FF figures were not measured on run 14. Run 8 read 225 ps for
+The FF figures were not measured on run 20. Run 8 read 225 ps for
 ``core_clk`` and 80 ps for ``apb_clk`` at FF.
 
 The netlist and SPEF serve flat timing of the chip. ASAP7 has one set of
@@ -225,7 +225,7 @@ setup arc of ``xfm_ready`` at SS, one without the clock-to-output arc of
      - ``write_timing_model`` writes the latest path, and the one arc also
        serves as the earliest
 
-.. list-table:: Model against database, run 15's final database (model minus database, ps)
+.. list-table:: Model against database, run 20's final database (model minus database, ps)
    :header-rows: 1
 
    * - ports
@@ -234,58 +234,51 @@ setup arc of ``xfm_ready`` at SS, one without the clock-to-output arc of
      - FF
    * - ``desc_*`` inputs, ``xfm_ready``
      - setup and hold, 1,168
-     - 0.00
      - -0.01 to +0.01
+     - -0.01 to 0.00
    * - ``apb_*`` inputs
      - setup and hold, 192
      - -0.01 to 0.00
-     - -0.01 to 0.00
+     - -0.01 to +0.01
    * - ``scan_in``
      - setup and hold, 64
-     - 0.00
-     - 0.00
+     - -0.01 to 0.00
+     - 0.00 to +0.01
    * - ``core_rst_n``, ``apb_rst_n``
      - setup of the rising edge, 3
      - 0.00
      - 0.00
    * - ``desc_ready``
      - clock to output, 2
-     - -1.07 to -0.99
-     - -1.00 to -0.94
+     - -0.35 to -0.34
+     - -0.36 to -0.35
    * - ``xfm_data``
      - clock to output, 128
-     - -6.10 to -0.79
-     - -5.70 to -0.80
+     - -1.22 to -0.95
+     - -1.21 to -0.97
    * - ``xfm_last``
      - clock to output, 2
-     - -6.31 to -4.66
-     - -6.91 to -6.64
+     - -1.18 to -1.11
+     - -1.20 to -1.14
    * - ``xfm_valid``
      - clock to output, 2
-     - -12.63 to -12.30
-     - -13.61 to -13.57
+     - -1.16 to -1.14
+     - -1.17 to -1.16
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - clock to output, 68
-     - -2.53 to -0.43
-     - -2.11 to -0.44
+     - -0.85 to -0.61
+     - -0.86 to -0.63
    * - ``scan_out``
      - clock to output, 32
-     - -0.92 to -0.46
-     - -0.89 to -0.49
+     - -0.88 to -0.67
+     - -0.90 to -0.70
 
-Of the 1,661 arcs compared at each corner, the check fails on 6 at SS and
-31 at FF, all clock-to-output arcs of ``xfm_*`` outputs. At SS they are
-both ``xfm_valid`` arcs (12.3 and 12.6 ps early) and the rise arcs of
-``xfm_last`` (6.3 ps), ``xfm_data[14]`` (6.1 ps), ``xfm_data[27]``
-(6.0 ps) and ``xfm_data[28]`` (5.4 ps). At FF they are both arcs of
-``xfm_valid`` (13.6 ps), ``xfm_last`` (6.9 and 6.6 ps) and ``xfm_data``
-bits 14, 15, 16, 17, 21, 22, 25, 27, 28, 29 and 47, and the rise arcs of
-bits 19, 26, 30, 31 and 36, from 3.3 to 5.7 ps. The model leaves out the
-wire between the driver and the pin, and in run 14 the driver of
-``xfm_valid`` is a BUFx24 that timing-driven placement inserted 45.7 um
-from the pin (``xfm_last`` 48.3 um, ``xfm_data[14]`` 29.3 um). Until the
-output drivers are placed at their pins, the top must add 14 ps to the
-``xfm_valid`` arcs and 7 ps to every other ``xfm_*`` output arc.
+Every one of the 1,661 arcs compared at each corner lies within the
+tolerance, and the check passes. With every output's buffer fixed beside
+its pin, the models' clock-to-output arcs are at most 1.22 ps early at SS
+and 1.21 ps at FF. Release 1.0's models, whose output drivers lay up to
+48.3 um from their pins, were up to 12.6 ps early at SS and 13.6 ps at FF
+on ``xfm_valid`` (run 15).
 
 Earliest clock to output
 ------------------------
@@ -294,12 +287,12 @@ The models carry one clock-to-output arc for each output and edge, the
 latest path, and a timer uses the same arc for a hold check. Where an output
 has paths of different lengths, the database's earliest path is shorter.
 ``make views-check`` prints the database's earliest figure beside each
-latest one. The four gated handshake outputs differ most, by 83 to 342 ps,
+latest one. The four gated handshake outputs differ most, by 45 to 379 ps,
 because their latest path starts at a reset synchronizer and passes the
 reset gate, while the earliest starts at the handshake register itself (as
 traced at FF).
 
-.. list-table:: Latest and earliest clock to output, run 15's final database (ps, the edge with the larger difference)
+.. list-table:: Latest and earliest clock to output, run 20's final database (ps, the edge with the larger difference at SS)
    :header-rows: 1
 
    * - output
@@ -308,35 +301,35 @@ traced at FF).
      - FF latest
      - FF earliest
    * - ``desc_ready``
-     - 698.5
-     - 566.7
-     - 425.6
-     - 336.5
+     - 687.1
+     - 571.1
+     - 407.2
+     - 336.4
    * - ``xfm_valid``
-     - 662.2
-     - 520.4
-     - 422.6
-     - 317.3
+     - 640.1
+     - 581.7
+     - 383.6
+     - 338.5
    * - ``apb_pready``
-     - 636.5
-     - 372.0
-     - 394.4
-     - 221.1
+     - 631.6
+     - 407.3
+     - 379.8
+     - 238.3
    * - ``apb_pslverr``
-     - 718.3
-     - 376.5
-     - 447.6
-     - 223.5
+     - 747.3
+     - 368.6
+     - 454.7
+     - 224.0
    * - ``xfm_last``
-     - 588.0
-     - 561.0
-     - 344.3
-     - 330.6
+     - 657.2
+     - 631.4
+     - 371.3
+     - 357.8
 
-On every other output the earliest path is 13 to 26 ps shorter than the
-latest at SS (``xfm_data`` 14.6 to 21.0, ``apb_prdata`` 13.2 to 15.7,
-``scan_out`` 16.9 to 25.8) and 7 to 13 ps at FF. A hold check that reads
-the models is therefore optimistic by these differences, up to 224 ps at FF
+On every other output the earliest path is 13 to 29 ps shorter than the
+latest at SS (``xfm_data`` 26.2 to 28.0, ``apb_prdata`` 14.9 to 19.2,
+``scan_out`` 13.2 to 28.8) and 7 to 15 ps at FF. A hold check that reads
+the models is therefore optimistic by these differences, up to 231 ps at FF
 on ``apb_pslverr``. The models serve setup at the top. Hold at the block's
 outputs is timed at the top from the block's netlist and SPEF, read flat
 with the top's own, which is the hold reference of the hand-off. A top that
@@ -418,7 +411,7 @@ also drives the test enable of every clock gate, so all gates are open during
 shift. No chain ends on the first stage of a synchronizer. In functional mode
 ``scan_en`` and ``scan_mode`` must be held low.
 
-.. list-table:: Chains of run 14's final netlist, as traced by ``make scan-shift``
+.. list-table:: Chains of run 20's final netlist, as traced by ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -481,32 +474,32 @@ changes. The table and the sign-off configuration's sources are written by
 
 Each SRAM is joined to the grid by straps of its own on M5 to M7 under the
 core grid's M8, which runs on over the macro (floorplan, Layers and power
-grid). On run 15's routed database with this grid, sign-off's ir check
-reads 1.44% on ``VDD`` and 1.20% on ``VSS`` from these sites. Release 1.0's
+grid). On run 20's final database, sign-off's ir check reads 1.44% on
+``VDD`` (10.1 mV) and 1.20% on ``VSS`` (8.4 mV) from these sites alone. Release 1.0's
 grid, whose M8 stopped at every SRAM, needed six more sites over the SRAMs
 and read 12.9% on ``VSS`` without them.
 
-.. list-table:: Power of run 15's final netlist at TT with extracted parasitics
+.. list-table:: Power of run 20's final netlist at TT with extracted parasitics
    :header-rows: 1
 
    * - window of the workload run
      - standard cells
      - share of full load
    * - idle (clocks running, no frame)
-     - 2.933 mW
-     - 14.3%
+     - 3.020 mW
+     - 14.7%
    * - half the lanes loaded
-     - 11.839 mW
-     - 57.5%
+     - 11.904 mW
+     - 57.9%
    * - full load (all lanes scanning)
-     - 20.574 mW
+     - 20.561 mW
      - 100%
 
 The standard-cell figures come from ``make power-ratios`` with the activity
 of the gate-level workload run. The SRAMs add the specification's estimates
 of 6 mW per 256x256, 3 mW per 64x256, 2 mW per 256x64 and 1.5 mW per 256x32,
-20 mW for the six. Sign-off's power check puts run 15's whole workload run
-at 46.37 mW at TT, of which 39.98 mW is the SRAMs as their Liberty views and
+20 mW for the six. Sign-off's power check puts run 20's whole workload run
+at 46.47 mW at TT, of which 39.98 mW is the SRAMs as their Liberty views and
 those estimates give it. Every figure that includes the SRAMs is an
 estimate, because their views are typical only and their power is assumed.
 
@@ -572,13 +565,17 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 15, the database of release 1.0, on which the
-whole sign-off run gives SIGNOFF PASS (record "Release 1.0 run on f109a8a
-(run 15)"). What reaches the chip integration: the models' output arcs are
-early and have no earliest arc of their own (View check above); the clock
-tree exceeds the specification's skew and insertion targets (``core_clk`` 81.6 ps and 455.8 ps) while every port
-register lies within 34.0 ps of the mean; ``scan_en`` and ``scan_mode``
-have no port buffer, because both modes' constraints hold them constant.
+The views are those of run 20, on which every check of the sign-off command
+passes except the two that compare with committed files (``rebuilt`` and
+``record``, record "The ECO's router, clock spacing rules and late port
+gates (runs 19, 20)"). Release 1.0's views were those of run 15, on which
+the whole sign-off run gave SIGNOFF PASS. What reaches the chip
+integration: the models have no earliest clock-to-output arc of their own
+(Earliest clock to output above); the clock tree exceeds the
+specification's skew and insertion targets (``core_clk`` 85.6 ps and
+458.4 ps) while every port register lies within 33.4 ps of the mean;
+``scan_en`` and ``scan_mode`` have no port buffer, because both modes'
+constraints hold them constant.
 
 The SRAMs have only typical Liberty views, and the same view stands in at SS
 and FF. Their timing is derated by 10% in the block's constraints, but every
@@ -601,11 +598,10 @@ early derate falls from 1.0 to 0.3 on its cell delays. OpenSTA scales a hold
 check by the early derate, so lowering it only shortens the hold time, and
 the captured hold paths are measured by raising the hold check instead. Note
 that the constraints' 10% reaches only the clock-to-output arcs, so the setup
-and hold checks are timed at the view's 50 ps. The figures are run 15's, on
-the database of release 1.0, and rest on the typical-only views, so they are
-estimates.
+and hold checks are timed at the view's 50 ps. The figures are run 20's and
+rest on the typical-only views, so they are estimates.
 
-.. list-table:: SRAM paths of run 15: worst slack and the SRAM derate at which the path first fails
+.. list-table:: SRAM paths of run 20: worst slack and the SRAM derate at which the path first fails
    :header-rows: 1
 
    * - SRAM
@@ -614,43 +610,48 @@ estimates.
      - hold at FF, launched
      - hold at FF, captured, hold check raised
    * - ``u_desc_bank0``
-     - 473.2 ps, none to 3.0
-     - 285.0 ps, none to 3.0
-     - 135.5 ps, none to 0.3
-     - 10.4 ps, 1.21
+     - 477.4 ps, none to 3.0
+     - 216.7 ps, none to 3.0
+     - 154.3 ps, none to 0.3
+     - 5.6 ps, 1.12
    * - ``u_desc_bank1``
-     - 417.8 ps, none to 3.0
-     - 305.2 ps, none to 3.0
-     - 166.0 ps, none to 0.3
-     - 9.4 ps, 1.19
+     - 456.5 ps, none to 3.0
+     - 248.1 ps, none to 3.0
+     - 160.5 ps, none to 0.3
+     - 8.8 ps, 1.18
    * - ``u_coord_bank0``
-     - 460.7 ps, none to 3.0
-     - 207.3 ps, none to 3.0
-     - 179.9 ps, none to 0.3
-     - 10.1 ps, 1.21
+     - 479.4 ps, none to 3.0
+     - 240.6 ps, none to 3.0
+     - 167.0 ps, none to 0.3
+     - 20.4 ps, 1.41
    * - ``u_coord_bank1``
-     - 519.1 ps, none to 3.0
-     - 195.5 ps, none to 3.0
-     - 159.9 ps, none to 0.3
-     - 9.5 ps, 1.19
+     - 547.9 ps, none to 3.0
+     - 212.4 ps, none to 3.0
+     - 130.3 ps, 0.30
+     - 19.3 ps, 1.39
    * - ``u_match_ram``
-     - 462.9 ps, none to 3.0
-     - 66.8 ps, 2.34
-     - 134.0 ps, none to 0.3
-     - 12.3 ps, 1.25
+     - 492.6 ps, none to 3.0
+     - 41.2 ps, 1.83
+     - 161.0 ps, none to 0.3
+     - 3.0 ps, 1.07
    * - ``u_hyp_ram``
-     - 295.8 ps, 2.46
-     - 163.9 ps, none to 3.0
-     - 168.4 ps, none to 0.3
-     - 7.3 ps, 1.15
+     - 418.0 ps, none to 3.0
+     - 177.5 ps, none to 3.0
+     - 143.0 ps, none to 0.3
+     - 3.3 ps, 1.07
 
 Every setup path passes with the SRAM delays and setup times well beyond 1.4
 times the view's, the ratio of the kit's standard cells from TT to SS
 (``BUFx4_ASAP7_75t_R`` at its smallest load, 23.8 and 33.5 ps). Hold is the
 narrow side. The captured paths fail once the hold time at FF exceeds the
-view's 50 ps by 15% at ``u_hyp_ram`` and by 19% to 25% at the other SRAMs.
-A supplier's FF view with more than 57 ps of input hold therefore needs hold
-repair of the block against that view.
+view's 50 ps by 7% at ``u_hyp_ram`` and ``u_match_ram``, by 12% and 18% at
+the descriptor banks and by about 40% at the coordinate banks. The
+routing ECO repairs hold with 3 ps of margin, and the data inputs of these
+two RAMs are its last paths. A
+supplier's FF view with more than 53 ps of input hold therefore needs hold
+repair of the block against that view. The launched hold path of
+``u_coord_bank1`` fails only when its clock-to-output delay falls to 30% of
+the view's.
 
 The view check covers every arc of the models at both corners and the pins
 of the LEF, not its obstructions. It does not cover the assertion of the

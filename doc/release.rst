@@ -106,3 +106,14 @@ Known limitations
   constraints hold them constant.
 - The block has 96,753 standard cells against the specification's figure
   of about 50,000.
+
+Release 1.1
+===========
+
+Release 1.1 is in preparation and has no commit yet. Its views, those of
+run 20, were committed at commit 40aabd2 (``runs/eco-clock-rules.rst``).
+Run 20 took run 18's routed database through the ECO, the finish stage and
+the views, and its sign-off passes every check except the two that compare
+with committed files. The release is declared once one uninterrupted
+``make signoff`` of one commit, on 12 threads in a clean checkout, gives
+SIGNOFF PASS with its ``rebuilt`` check comparing its views with run 20's.

@@ -5,7 +5,7 @@ Runs
 One row a flow run, newest last. Timing is at the slow corner with 5%
 derates and 25 ps of setup uncertainty, as the flow reports it: with ideal
 clocks after placement, and with the built tree and global-route parasitics
-at global route. The final databases of runs 8, 10, 14 and 15 are timed by the sign-off command
+at global route. The final databases of runs 8, 10, 14, 15, 19 and 20 are timed by the sign-off command
 instead, with its own extraction, at SS. Area is standard-cell area from
 the synthesis report. Hold, overflow and DRC count are not reported before
 routing.
@@ -242,3 +242,27 @@ routing.
      - 0 (global route)
      - 0 after the seventh iteration, 30,879 after the first
      - ``placement-repair.rst``
+   * - 19
+     - run 18's routed database, ECO, finish and views at 7a6fa6c
+     - 6
+     - GDS with both ECO passes and a whole sign-off run (no record)
+     - 88,309
+     - 12,285
+     - +4.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +3.0 ps at FF (sign-off)
+     - 0 (global route)
+     - ECO route 0 after the fourth iteration, 686 after the first; sign-off routing, DRC and LVS pass; port skew fails
+     - ``eco-clock-rules.rst``
+   * - 20
+     - run 18's routed database, ECO, finish and views at 0023587
+     - 6
+     - GDS with both ECO passes and a whole sign-off run (no record), the views of release 1.1
+     - 88,309
+     - 12,285
+     - +4.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +3.0 ps at FF (sign-off)
+     - 0 (global route)
+     - ECO route 0 after the fourth iteration, 727 after the first; sign-off routing, DRC and LVS pass
+     - ``eco-clock-rules.rst``

@@ -10,37 +10,39 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 15's final database, that of release 1.0 (die 285.17 x 145.26 um):
-lane array green, generator yellow, scorer cyan, refit magenta, match
-writer red, registers dark green, other logic grey, with the signal wiring
-on M4 to M7 drawn over them. The picture is made by `make picture`.
+Run 20's final database, whose views are those of release 1.1 (die
+285.17 x 145.26 um): lane array green, generator yellow, scorer cyan,
+refit magenta, match writer red, registers dark green, other logic grey,
+with the signal wiring on M4 to M7 drawn over them. The picture is made by
+`make picture`.
 
 **Status: not signed off.** The specification calls the block signed off
 when one whole `make signoff` gives SIGNOFF PASS and every project script
 passes. On release 1.0 (commit a8d187d, `doc/release.rst`), whose database
 is that of run 15 (`runs/release-1.0.rst`), the sign-off command's verdict
-is SIGNOFF PASS (29 checks pass; frozen, antenna, levels, faults and record
-not applicable): functional setup +15.9 ps at SS, hold +1.1 ps at FF,
-routing, DRC and LVS clean. Of the project's own scripts, xcheck, scan
-shift, utilization, SLVT share and both power ratios pass. The clock report
-fails (`core_clk` skew 81.6 ps and latest sink 455.8 ps against 42.1 and
-421 ps, `apb_clk` skew 55.1 ps) and the view check fails on clock-to-output
-arcs of `xfm_*` outputs (6 arcs at SS and 31 at FF, `xfm_valid` 12.6 ps
-early at SS and 13.6 ps at FF). These, and the cell count against the plan,
-stand in `signoff/pending` with their causes.
+is SIGNOFF PASS, and the clock report and the view check fail.
 
-Release 1.1 changes the floorplan, grid, placement and views of the
-frozen design. The power grid runs over the SRAMs, the IR analysis is fed
+Release 1.1 changes the floorplan, grid, placement, ECO and views of the
+frozen design: the power grid runs over the SRAMs, the IR analysis is fed
 at the regular bump grid alone, every output's buffer is fixed beside its
-pin, setup is repaired once after detailed placement, and the view check
-compares every port's arcs (floorplan document, Layers and power grid,
-Port buffers and Setup budget). Run 18 built commit 34bb300 to a routed
-database, clean after seven router iterations. The ECO then added 476 cells,
-mostly for hold, and its detailed route stopped on pins without an access point in
-all three attempts. The ECO's
-repair margins have since been cut to 3 ps (`runs/placement-repair.rst`).
-No whole run of these changes has finished, so the committed views and the
-figures below are release 1.0's unless a row says otherwise.
+pin, setup is repaired once after detailed placement, the view check
+compares every port's arcs, and the ECO drops the clock tree's spacing
+rules before it routes, runs in two passes and taps late port gates one
+level up the tree (floorplan document, Layers and power grid, Port buffers
+and Setup budget; specification, Routing ECO). Run 20 took run 18's routed
+database of these changes (commit 34bb300) through the ECO, finish and
+views at commit 0023587 (`runs/eco-clock-rules.rst`). Its sign-off passes
+every check except `rebuilt` and `record`, which compare with committed
+files that still held earlier results: functional setup +4.0 ps at SS,
+hold +3.0 ps at FF, port skew within 42.1 ps, routing, DRC and LVS clean,
+and 1.44% and 1.20% IR drop from the regular bump sites. Of the project's
+own scripts, xcheck, scan shift, utilization, SLVT share, the power ratios
+and the view check pass on it, and the clock report fails (`core_clk` skew
+85.6 ps and latest sink 458.4 ps against 42.1 and 421 ps, `apb_clk` skew
+49.2 ps), as `signoff/pending` lists with the cell count against the plan.
+Run 20's views are committed. The release's clean `make signoff` of one
+commit, which must rebuild them, has not run yet, so release 1.1 is not
+declared and the rows below name the run that gave each figure.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -54,22 +56,22 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +15.9 ps at SS | run 15, `runs/release-1.0.rst` |
-| hold at SS and FF | met | sign-off: met; worst +1.1 ps at FF, +9.0 ps at SS | run 15 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +4.0 ps at SS | run 20, `runs/eco-clock-rules.rst` |
+| hold at SS and FF | met | sign-off: met; worst +3.0 ps at FF | run 20 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 96,753 standard cells after routing | run 15, `make slvt-share` |
-| SLVT share | at most 32% of cells | 15.6% of standard cells | run 15, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.40% at the end | run 15, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M8 and M9 | run 15, `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; every port register within 34.0 ps of the mean at SS (at most 42.1 ps); sign-off's port skew passes | run 15, `make clock-report-final` |
-| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 81.6 ps, latest sink 455.8 ps; sign-off's clock slew passes at every corner | run 15, `make clock-report-final` |
-| routing | clean | router clean after seven iterations; sign-off's routing, DRC (87 sampled windows) and LVS pass (0 markers, 0 shorts, 0 opens) | run 15 |
-| static IR drop | 3% per rail | sign-off: 1.65% on VDD, 1.44% on VSS with six sites over SRAMs (run 15); 1.44% and 1.20% from the regular bump grid alone with this commit's grid on run 15's routed database | run 15, `doc/units/floorplan.rst` |
-| idle power | at most 15% of full load | 14.3% (2.933 of 20.574 mW) on the final netlist with extracted parasitics, standard cells at TT | run 15, `make power-ratios` |
-| half-load power | at most 70% of full load | 57.5% (11.839 of 20.574 mW), same conditions | run 15, `make power-ratios` |
-| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 15 |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 15, `make scan-shift` |
+| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 97,283 standard cells after routing | run 20, `make slvt-share` |
+| SLVT share | at most 32% of cells | 15.2% of standard cells | run 20, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.61% at the end | run 20, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M5 to M9 over the SRAMs, M8 and M9 elsewhere | run 20, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; every port register within 33.4 ps of the mean at SS (at most 42.1 ps); sign-off's port skew passes | run 20, `make clock-report-final` |
+| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 85.6 ps, latest sink 458.4 ps; sign-off's clock slew passes at every corner | run 20, `make clock-report-final` |
+| routing | clean | router clean after seven iterations, the ECO's route after four; sign-off's routing, DRC (87 sampled windows) and LVS pass (0 markers, 0 shorts, 0 opens) | runs 18 and 20 |
+| static IR drop | 3% per rail | sign-off: 1.44% on VDD, 1.20% on VSS, fed at the regular bump grid alone | run 20, `doc/integration.rst` |
+| idle power | at most 15% of full load | 14.7% (3.020 of 20.561 mW) on the final netlist with extracted parasitics, standard cells at TT | run 20, `make power-ratios` |
+| half-load power | at most 70% of full load | 57.9% (11.904 of 20.561 mW), same conditions | run 20, `make power-ratios` |
+| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 20 |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 20, `make scan-shift` |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
@@ -102,12 +104,13 @@ keep-outs and the power grid's reach to every cell, which only a legalized
 placement shows.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make place
-cts route finish`, on 12 threads; run 14's router took 3 h 4 min), runs the
-whole sign-off command and then the project's own scripts. The finish stage
-first runs the ECO (`make eco`, `flow/eco.tcl`): Vt swaps that keep every
-wire, and only if misses are left, buffers and a second detailed route of
-about the first one's length. `ECO_WIRES=0 make finish` keeps the swaps
-and leaves what they cannot mend; `make -o eco finish` leaves the ECO out.
+cts route finish`, on 12 threads; run 18's router took 1 h 40 min), then runs
+the whole sign-off command and the project's own scripts side by side. The
+finish stage first runs the ECO (`make eco`, `flow/eco.tcl`) in two passes:
+late port gates tapped higher in the tree, Vt swaps that keep every wire,
+and only if misses are left, buffers and a detailed route of the changed
+nets (23 min in run 20). `ECO_WIRES=0 make finish` keeps the swaps and
+leaves what they cannot mend; `make -o eco finish` leaves the ECO out.
 Each of the project's scripts has a bad-input case (`make NAME-case`) that
 must fail:
 
