@@ -250,4 +250,11 @@ Not run
 
 No whole ``make signoff`` of these changes has run. Runs 19 and 20 reused
 run 18's stages up to the filler cells, and run 20 is the run whose views
-the release's clean run must rebuild.
+the release's clean run must rebuild. A clean clone of commit a798d9b,
+started as that run and stopped once run 20 replaced run 19, repeated run
+18 on 12 threads through global route: the same database checksums after
+synthesis, floorplan, global and detailed placement and the tree stage,
+the same global route log line for line but its runtime, and the same
+route guides. Its global route database differs from run 18's in bytes,
+for a reason not traced. The detailed route, the ECO and the views were
+not repeated.
