@@ -135,7 +135,7 @@ dict for {bterm buffer} $buffers {
 utl::info FLW 921 "port buffers: [llength $outputs] outputs fixed within [format %.2f $farthest] um of their\
   pins, [llength $inputs] inputs buffered"
 
-# port reset synchronizer
+# core reset synchronizer
 # The register that gates the handshake outputs of the west and the east edge launches the worst output paths.
 # It stands on the line between those pins, where each path's length is in proportion to the time that its
 # output leaves it after the clock edge (480 ps west, 396 ps east), so that both paths need the same speed.

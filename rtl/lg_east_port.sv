@@ -1,7 +1,6 @@
 module lg_east_port (
   input  logic         clk,
   input  logic         rst,
-  input  logic         port_rst,
   input  logic         scan_en,
 
   // transform from the register file
@@ -23,7 +22,7 @@ module lg_east_port (
   logic [1:0]  next_beat;
   logic        data_clk;
 
-  assign xfm_valid = valid_q & !port_rst;
+  assign xfm_valid = valid_q & !rst;
   assign accept = xfm_valid & xfm_ready;
   assign advance = load | (accept & !xfm_last);
   assign next_beat = load ? 2'd0 : beat_q + 2'd1;

@@ -1,7 +1,6 @@
 module lg_west_port (
   input  logic         clk,
   input  logic         rst,
-  input  logic         port_rst,
   input  logic         scan_en,
 
   // port
@@ -48,7 +47,7 @@ module lg_west_port (
   logic         write_clk;
 
   // ready from a flop, low at once when the reset asserts
-  assign desc_ready = ready_q & !port_rst;
+  assign desc_ready = ready_q & !rst;
   assign handshake = desc_valid & desc_ready;
 
   always_ff @(posedge clk) begin

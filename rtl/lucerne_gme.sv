@@ -43,7 +43,6 @@ module lucerne_gme #(
   assign scan_out = '0;
 
   logic         rst;
-  logic         port_rst;
   logic         apb_rst;
   logic         core_rst_apb;
 
@@ -163,14 +162,6 @@ module lucerne_gme #(
     .rst       (rst)
   );
 
-  // a second copy gates the west and east handshakes, so they stay off the wide reset tree
-  lg_reset_sync u_core_port_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst       (port_rst)
-  );
-
   lg_reset_sync u_core_reset_apb_sync (
     .clk       (apb_clk),
     .rst_n     (core_rst_n),
@@ -189,7 +180,6 @@ module lucerne_gme #(
   lg_west_port u_west_port (
     .clk             (core_clk),
     .rst             (rst),
-    .port_rst        (port_rst),
     .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
@@ -213,7 +203,6 @@ module lucerne_gme #(
   lg_east_port u_east_port (
     .clk       (core_clk),
     .rst       (rst),
-    .port_rst  (port_rst),
     .scan_en   (scan_en),
     .load      (xfm_load),
     .transform (transform),

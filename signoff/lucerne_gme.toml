@@ -109,7 +109,7 @@ reason = "the block has no protected registers, and the interface document state
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_port_reset_sync.stage_n", "u_core_reset_apb_sync.stage_n"]
+to = ["u_core_reset_sync.stage_n", "u_core_reset_apb_sync.stage_n"]
 reason = "the core reset pin, asserted asynchronously and released through a synchronizer in each domain"
 
 [[crossing]]

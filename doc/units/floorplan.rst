@@ -205,8 +205,10 @@ dont_touch, so that global placement keeps the buffers when it removes the
 synthesis buffers, and nothing is added between a buffer and its pin. The
 flow's own port buffering is off (``DONT_BUFFER_PORTS``).
 
-``u_core_port_reset_sync`` gates ``desc_ready`` and ``xfm_valid``, whose
-pins lie 285 um apart, and launches the worst output paths. Its two flops
+The last stage of ``u_core_reset_sync`` resets the core and gates
+``desc_ready`` and ``xfm_valid``, whose pins lie 285 um apart, so it
+launches the worst output paths. One synchronizer serves both, so that the
+handshakes and the logic behind them leave reset on the same edge. Its two flops
 are fixed on the line between the two pins, where each path's length is in
 proportion to the time that its output leaves it after the clock edge
 (480 ps for ``desc_ready``, 396 ps for ``xfm_valid``). That point lies at

@@ -109,7 +109,7 @@ module control_tb;
   lg_reset_sync u_apb_reset_sync (.clk(apb_clk), .rst_n(apb_rst_n), .scan_mode(scan_mode), .rst(apb_rst));
 
   lg_west_port u_west_port (
-    .clk(core_clk), .rst(rst), .port_rst(rst), .scan_en(scan_en),
+    .clk(core_clk), .rst(rst), .scan_en(scan_en),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_sof(desc_sof), .desc_eof(desc_eof),
     .desc_descriptor(desc_descriptor), .desc_x(desc_x), .desc_y(desc_y),
     .resume(xfm_done), .end_beat(end_beat), .frame_features(frame_features), .frame_open(frame_open),
@@ -118,7 +118,7 @@ module control_tb;
   );
 
   lg_east_port u_east_port (
-    .clk(core_clk), .rst(rst), .port_rst(rst), .scan_en(scan_en), .load(xfm_load), .transform(transform), .done(xfm_done),
+    .clk(core_clk), .rst(rst), .scan_en(scan_en), .load(xfm_load), .transform(transform), .done(xfm_done),
     .xfm_valid(xfm_valid), .xfm_ready(xfm_ready), .xfm_data(xfm_data), .xfm_last(xfm_last)
   );
 
