@@ -151,3 +151,11 @@ built = "build/views/lucerne_gme_ss.lib"
 [[rebuilt]]
 committed = "views/lucerne_gme_ff.lib"
 built = "build/views/lucerne_gme_ff.lib"
+
+[[rebuilt]]
+committed = "views/lucerne_gme_ss_min.lib"
+built = "build/views/lucerne_gme_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/lucerne_gme_ff_min.lib"
+built = "build/views/lucerne_gme_ff_min.lib"

@@ -29,11 +29,6 @@ UNTIMED = (
 UNMODELLED = (
     (r"core_rst_n|apb_rst_n", "hold rise", "the constraints give the resets no hold relationship"),
 )
-EARLIEST_REASON = "write_timing_model writes each output's latest path, and its one arc serves the earliest too"
-
-# The model's min and max figures from its one arc differ by the rounding of period minus slack.
-ROUNDING_PS = 0.015
-
 failures = []
 
 
@@ -146,28 +141,28 @@ def write_wrapper(lef, path):
 
 
 def edit_model(model, edit, out):
-    """A copy of the model with the case's timing group removed, or its values moved."""
+    """A copy of the model with the case's timing groups removed, or their values moved."""
     text = open(model).read()
     pin = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(edit["pin"]), text)
     if not pin:
         sys.exit(f"views_check: the model has no pin {edit['pin']}")
     end = closing(text, pin.end() - 1)
+    groups = []
     for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text[pin.end():end]):
         start = pin.end() + timing.start()
         stop = closing(text, pin.end() + timing.end() - 1) + 1
-        group = text[start:stop]
-        if not re.search(r"timing_type\s*:\s*%s\s*;" % edit["timing_type"], group):
-            continue
-        if edit.get("remove"):
-            group = ""
-        else:
-            group = re.sub(r'values\s*\(\s*"([^"]*)"\s*\)',
-                           lambda m: 'values("%s")' % ", ".join(
-                               f"{float(v) + edit['add_ps']:.6g}" for v in m.group(1).split(",")), group)
-        with open(out, "w") as copy:
-            copy.write(text[:start] + group + text[stop:])
-        return
-    sys.exit(f"views_check: {edit['pin']} has no {edit['timing_type']} arc in the model")
+        if re.search(r"timing_type\s*:\s*%s\s*;" % edit["timing_type"], text[start:stop]):
+            groups.append((start, stop))
+    if not groups:
+        sys.exit(f"views_check: {edit['pin']} has no {edit['timing_type']} arc in the model")
+    for start, stop in reversed(groups):
+        group = "" if edit.get("remove") else re.sub(
+            r'values\s*\(\s*"([^"]*)"\s*\)',
+            lambda m: 'values("%s")' % ", ".join(f"{float(v) + edit['add_ps']:.6g}" for v in m.group(1).split(",")),
+            text[start:stop])
+        text = text[:start] + group + text[stop:]
+    with open(out, "w") as copy:
+        copy.write(text)
 
 
 def closing(text, opening):
@@ -225,7 +220,6 @@ def judge(corner, own, modelled):
         for key in sorted(key for key in own if key[0] == port and key[3] in clocks[port]):
             _, kind, edge, clock = key
             label = f"{corner}: {port} {kind} {edge} ({clock})"
-            latest = (port, "clock_to_output_max", edge, clock)
             if own[key] is None and modelled[key] is None:
                 reason = exception(UNTIMED, port, f"{kind} {edge}")
                 if reason:
@@ -242,10 +236,6 @@ def judge(corner, own, modelled):
                     print(f"views_check: {label}: {own[key]:.2f} ps in the database, no arc in the model, as {reason}")
                 else:
                     fail(f"{label}: no arc in the model, {own[key]:.2f} ps in the database")
-            elif kind == "clock_to_output_min" and abs(modelled[key] - modelled[latest]) <= ROUNDING_PS:
-                excepted += 1
-                print(f"views_check: {label}: database {own[key]:.2f} ps, {own[key] - own[latest]:+.2f} ps from its "
-                      f"max, no min arc in the model, as {EARLIEST_REASON}")
             else:
                 compared += 1
                 passed += compare(label, modelled[key], own[key])
@@ -253,10 +243,11 @@ def judge(corner, own, modelled):
           f"{excepted} exceptions")
 
 
-def check_arcs(corner, model, database, wrapper, ports, work):
+def check_arcs(corner, model, minimum, database, wrapper, ports, work):
     measured = os.path.join(work, f"model_{corner}.tsv")
     log = os.path.join(work, f"model_{corner}.log")
-    env = dict(os.environ, VIEWS_MODEL=model, VIEWS_ARCS=measured, VIEWS_WRAPPER=wrapper, VIEWS_PORTS=ports)
+    env = dict(os.environ, VIEWS_MODEL=model, VIEWS_MIN_MODEL=minimum, VIEWS_ARCS=measured, VIEWS_WRAPPER=wrapper,
+               VIEWS_PORTS=ports)
     script = os.path.join(os.path.dirname(__file__), "model_arcs.tcl")
     if os.path.exists(measured):
         os.remove(measured)
@@ -279,7 +270,8 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--tech", required=True)
     parser.add_argument("--ports", required=True)
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "ARCS"))
+    parser.add_argument("--corner", nargs=4, action="append", required=True,
+                        metavar=("NAME", "MODEL", "MIN_MODEL", "ARCS"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--edit")
     args = parser.parse_args()
@@ -289,12 +281,17 @@ def main():
     wrapper = os.path.join(args.work, "views_top.v")
     write_wrapper(args.lef, wrapper)
     edit = json.load(open(args.edit)) if args.edit else None
-    for corner, model, database in args.corner:
+    for corner, model, minimum, database in args.corner:
         if edit and edit["corner"] == corner:
-            copy = os.path.join(args.work, os.path.basename(model))
-            edit_model(model, edit, copy)
-            model = copy
-        check_arcs(corner, model, database, wrapper, args.ports, args.work)
+            if edit.get("model", "max") == "min":
+                copy = os.path.join(args.work, os.path.basename(minimum))
+                edit_model(minimum, edit, copy)
+                minimum = copy
+            else:
+                copy = os.path.join(args.work, os.path.basename(model))
+                edit_model(model, edit, copy)
+                model = copy
+        check_arcs(corner, model, minimum, database, wrapper, args.ports, args.work)
 
     print(f"views_check: {'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)
