@@ -1,7 +1,8 @@
 PYTHON ?= python3
 UNITS := $(basename $(notdir $(wildcard tb/unit/*.f)))
 
-.PHONY: test ci-function ci-place model-test unit-test unit-test-case xcheck gate-check cases signoff-function signoff-early
+.PHONY: test ci-function ci-place model-test unit-test unit-test-case xcheck gate-check reset-release reset-release-case cases \
+	signoff-function signoff-early
 
 # The test command that CI runs: the function checks beside the flow through global placement, whose checks
 # and early sign-off run then read the placed database side by side. The flow is the longer side and runs
@@ -11,7 +12,7 @@ CI_THREADS = 4
 test:
 	$(MAKE) -j8 --output-sync=target FLOW_THREADS=$(CI_THREADS) ci-place ci-function
 
-ci-function: model-test unit-test unit-test-case xcheck gate-check signoff-function
+ci-function: model-test unit-test unit-test-case xcheck gate-check reset-release reset-release-case signoff-function
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -40,6 +41,17 @@ gate-check:
 	rm -rf build/gatecheck/bad && mkdir -p build/gatecheck/bad && cp -r rtl build/gatecheck/bad/
 	cd build/gatecheck/bad && patch -s -p1 < $(CURDIR)/tests/cases/gatecheck/scorer_gate_without_reset.patch
 	! python3 scripts/gate_reset_check.py --rtl build/gatecheck/bad/rtl --out build/gatecheck/bad-out
+
+# the core synchronizer releases one edge late in the first run; the copy with a second synchronizer must lose the start beat
+reset-release:
+	scripts/reset_release.sh --late u_core_reset_sync --out build/reset/late
+	scripts/reset_release.sh --out build/reset/plain
+
+reset-release-case:
+	rm -rf build/resetcase && mkdir -p build/resetcase && cp -r rtl build/resetcase/
+	cd build/resetcase && patch -s -p1 < $(CURDIR)/tests/cases/reset/two_core_synchronizers.patch
+	! scripts/reset_release.sh --rtl build/resetcase/rtl --out build/resetcase/out --late u_core_reset_sync
+	grep -q "^reset_release: FAIL.*start beat lost" build/resetcase/out/run.log
 
 cases:
 	$(PYTHON) -m model.cases_bench
