@@ -355,7 +355,9 @@ Clocks
      - 10 ns
      - south, beside ``core_clk``
 
-The two clocks are asynchronous to each other in both modes. The block builds
+The two clocks are asynchronous to each other in both modes. They may have
+any phase and ratio, ``core_clk`` at most 1,188 MHz and ``apb_clk`` at most
+100 MHz, and ``apb_clk`` may stop while no APB transfer is in flight. The block builds
 its own clock trees, and the timing models hold their insertion delay, so the
 top clocks the block's pins as it clocks a cell's and needs no latency
 setting of its own for the block. The clock sources must meet the

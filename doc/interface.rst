@@ -127,7 +127,7 @@ Ports
      - in
      - 1 each
      -
-     - 1,188 MHz and 100 MHz, asynchronous
+     - at most 1,188 MHz and 100 MHz, asynchronous
    * - south
      - ``core_rst_n``, ``apb_rst_n``
      - in
@@ -153,6 +153,10 @@ asserts as soon as the reset pin falls. No transfer is accepted on the first
 clock edge of a reset, or on any edge while the logic behind the port is in
 reset. ``xfm_data``, ``xfm_last`` and ``apb_prdata`` also come straight from
 flip-flops.
+
+The clocks may have any phase and ratio, ``core_clk`` at most 1,188 MHz and
+``apb_clk`` at most 100 MHz, and ``apb_clk`` may stop while no APB transfer is
+in flight.
 
 West port
 =========
@@ -195,7 +199,8 @@ an accepted start beat until the next accepted end beat.
      - forms an empty frame of 0 features
 
 ``desc_sof`` is ignored on an end beat. Features are numbered in order of
-arrival from 0, and a frame keeps at most 256 of them.
+arrival from 0, and a frame keeps at most 256 of them. A beat that has not
+been accepted may be changed or withdrawn.
 
 ``desc_ready`` is 1 after the edge at which a core reset ends, and stays 1
 while frames are received, so beats can be accepted on consecutive edges. A
@@ -318,7 +323,8 @@ register. ``PPROT`` is ignored.
      - ``SEED``
      - RW
      - 0x1D87_2B41
-     - [31:0] LFSR seed of the generator; 0 is replaced by 0xACE1_0001
+     - [31:0] LFSR seed of the generator, read back as written. The
+       generator uses 0xACE1_0001 for a seed of 0.
    * - 0x020
      - ``STATUS``
      - RO
@@ -400,6 +406,9 @@ Update times
      - updated
    * - ``FRAME_COUNT``, ``FEATURES``, configuration snapshot
      - at edge 1 of a frame
+   * - ``STATUS`` bit 0
+     - set at the edge after a start beat is accepted, cleared at edge 1 of
+       the frame
    * - ``STATUS`` bit 1
      - set at edge 1, cleared at edge L + 1 after the fourth beat (edge L)
    * - ``STATUS`` bit 2
@@ -437,8 +446,9 @@ follows its predecessor closely.
 While the core is in reset as seen from ``apb_clk``, a transfer completes with
 no wait state, with ``PSLVERR`` high, read data 0 and no effect. The core reset
 is seen in ``apb_clk`` from the moment ``core_rst_n`` falls until the second
-rising edge of ``apb_clk`` after it rises, which is later than the core itself
-leaves reset.
+rising edge of ``apb_clk`` after it rises. While the ``apb_clk`` period is at
+least two ``core_clk`` periods, that is later than the core itself leaves
+reset.
 
 Resets
 ======
@@ -481,7 +491,10 @@ Meeting requests
    * - APB access while the core is in reset
      - completes at once with ``PSLVERR``, read data 0, no effect
    * - APB transfer in flight when ``core_rst_n`` falls
-     - completes with ``PSLVERR`` on the next ``apb_clk`` edge. Its write may
+     - ``PSLVERR`` rises at once and ``PREADY`` at the next ``apb_clk``
+       edge, so the transfer completes on the edge after it. A transfer whose
+       ``PREADY`` is already high completes on the next edge, with
+       ``PSLVERR``. Its write may
        or may not have been performed before the reset, and is undone by the
        reset in either case. A request still pending when the core leaves
        reset is never performed, because the core side ignores the request

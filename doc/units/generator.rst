@@ -236,12 +236,18 @@ generator is clocked.
 Accuracy
 --------
 
-With four exact samples spanning 60% to 90% of a 3840 x 2160 frame, under
-rotations up to 10 degrees, shifts up to 500 pixels and a 1 degree yaw, the
-hypothesis maps the frame corners within 0.4 pixel of the exact four-point
-map (the model tests check 0.5 pixel). Most of the error comes from the
-adjugate, whose entries differ by up to four times in magnitude because the
-quad spans more raw units than :math:`2^{14}`.
+The scenes are four exact samples spanning 60% to 90% of a 3840 x 2160
+frame in x and in y, under rotations up to 10 degrees, shifts up to 500
+pixels and a yaw up to 1 degree at a focal length of 3,000 pixels. The LFSR
+draws the four samples in any order, and the order changes the rounding. Over
+10,000 random scenes, each in all 24 orders, the hypothesis maps the frame
+corners within 0.64 pixel of the exact four-point map, and within 0.57 pixel
+in the eight orders that walk the quad along its edges
+(``scripts/accuracy_survey.py generator``, seed 1). The model tests check
+0.5 pixel on 120 of these scenes, two rectangles under 60 motions, drawn
+along the edges. Most of the error comes from the adjugate, whose entries
+differ by up to four times in magnitude because the quad spans more raw units
+than :math:`2^{14}`.
 
 Size
 ----

@@ -334,12 +334,14 @@ in the unit toggles while it is idle.
 Accuracy
 --------
 
-The model test fits synthetic scenes over the full 4K frame in raw units
-(rotations of 2 and 10 degrees, a shift of 200 pixels, a yaw of plus and minus
-1 degree, and a combination with a zoom of 1.02). The destinations are rounded
-to raw units. The maps are compared at the four frame corners.
+The model tests fit synthetic scenes in raw units: rotations of 2 and 10
+degrees, a shift of 200 pixels, a yaw of plus and minus 1 degree at a focal
+length of 3,000 pixels, and a combination with a zoom of 1.02. The reference
+points are drawn over the whole 16-bit coordinate range, which spans 107% of
+the 3840 x 2160 frame in x and 190% in y, and the destinations are rounded to
+raw units. The maps are compared at the four frame corners.
 
-.. list-table::
+.. list-table:: Model tests
    :header-rows: 1
 
    * - case
@@ -348,12 +350,55 @@ to raw units. The maps are compared at the four frame corners.
      - 0.03 pixel
    * - 256 inliers, noise of 4 raw units (0.25 pixel), against the true map
      - 0.3 pixel
-   * - 4 to 256 inliers, against the exact rational solution of the same sums
-     - 0.02 pixel
 
-The fixed-point solution agrees with the exact least-squares solution to about
-one mantissa LSB. The remaining error against the true map comes from the
-rounding of the destinations and from the noise. A set of collinear points
+Against the exact rational solution of the same sums, the error depends on
+the number of inliers and on how far they spread. The survey below draws the
+inliers in a box that spans the stated share of the frame in x and in y, at a
+random place in the frame, 60 times for each scene of the model tests, with
+no noise and with 2 raw units (``scripts/accuracy_survey.py refit``, seed 1).
+
+.. list-table:: Largest corner error against the exact solution (pixel)
+   :header-rows: 1
+
+   * - span x, y
+     - 4 inliers
+     - 5
+     - 6
+     - 8
+     - 16 to 256
+   * - 100%, 100%
+     - 3.4
+     - 0.04
+     - 0.06
+     - 0.002
+     - 0.002
+   * - 50%, 50%
+     - 18.5
+     - 0.17
+     - 0.017
+     - 0.006
+     - 0.002
+   * - 100%, 20%
+     - 229
+     - 0.54
+     - 0.06
+     - 0.019
+     - 0.002
+   * - 20%, 100%
+     - 123
+     - 1.5
+     - 0.13
+     - 0.023
+     - 0.002
+
+From 16 inliers on, the fixed-point solution agrees with the exact
+least-squares solution to about one mantissa LSB. With few inliers the error
+comes from the 37-bit equilibrated matrix, which leaves few significant bits
+when the points spread thinly in one direction. Four inliers fix the map
+exactly, and four points near a line give a system that is nearly singular
+but whose pivots stay above the threshold, so the error at the corners can
+reach hundreds of pixels. The remaining error against the true map comes from
+the rounding of the destinations and from the noise. A set of collinear points
 gives a pivot of a few LSB against a threshold of several thousand and is
 reported as singular.
 
