@@ -14,35 +14,24 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name lucerne_gme_$::env(VIEWS_CORNER) -cell_name lucerne_gme $::env(VIEWS_LIB)
 
-# Latest and earliest arrival at each output, under the conditions in which the model was written: no derate,
-# no port delay or load, each clock timed alone. The model's one arc per output is the latest path, and the
-# minimum model takes the earliest from these figures.
+# Latest and earliest arrival at each output pin for each launching clock, as the model takes its one arc
+# from the latest, with the derates set aside as the model's writer sets them. The minimum model takes the
+# earliest from these figures.
 unset_timing_derate
-unset_output_delay [all_outputs]
-set groups {}
-foreach clock [all_clocks] {
-  lappend groups -group $clock
-}
-set_clock_groups -asynchronous {*}$groups
-foreach clock [all_clocks] {
-  set_output_delay 0 -clock $clock -add_delay [all_outputs]
-}
-
 set rows {}
-foreach clock [all_clocks] {
-  foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      set arrivals {}
-      foreach side {max min} {
-        set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $side]
-        if {[llength $ends] > 0} {
-          lappend arrivals [format %.5f [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]]
-        }
-      }
-      if {[llength $arrivals] == 2} {
-        lappend rows [join [list [get_name $port] $edge [get_name $clock] {*}$arrivals] \t]
-      }
+foreach port [all_outputs] {
+  set name [get_name $port]
+  sta::redirect_string_begin
+  report_arrival -digits 5 $name
+  set text [sta::redirect_string_end]
+  foreach line [split [string trim $text] \n] {
+    set number {-?[0-9.]+}
+    if {![regexp "^\\((\\S+) \\^\\) r ($number):($number) f ($number):($number)\$" $line -> clock rise_min rise_max \
+          fall_min fall_max]} {
+      utl::error FLW 930 "views: unexpected arrival line for $name: $line"
     }
+    lappend rows [join [list $name rise $clock $rise_max $rise_min] \t]
+    lappend rows [join [list $name fall $clock $fall_max $fall_min] \t]
   }
 }
 set out [open $::env(VIEWS_EARLIEST) w]
