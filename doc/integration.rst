@@ -93,7 +93,7 @@ Views
 
 ``make views`` builds every view from the final database into
 ``build/views``, and ``make views WORK=DIR`` does so from the flow results in
-another work area. The LEF and the two timing models are also committed in
+another work area. The LEF and the four timing models are also committed in
 ``views/``, as generated files whose first line names the make target and the
 commit whose RTL, constraints and flow made the database. The whole sign-off run writes them again and checks
 that the committed ones equal them. GDS, netlist and SPEF are built and never
@@ -122,6 +122,14 @@ committed.
      - ``lucerne_gme_ff.lib``
      - ``write_timing_model``
      - yes
+   * - minimum timing at SS, for hold
+     - ``lucerne_gme_ss_min.lib``
+     - the SS model with each output's earliest path
+     - yes
+   * - minimum timing at FF, for hold
+     - ``lucerne_gme_ff_min.lib``
+     - the FF model with each output's earliest path
+     - yes
    * - netlist
      - ``lucerne_gme.v``
      - the flow (``6_final.v``)
@@ -148,26 +156,27 @@ constraints. The constraints were read without their input drivers and output
 loads, which the top sets for itself, because a driver on the clock port would
 count into every arc. The arcs hold the block's own clock insertion delay
 from the clock pin. They carry no derate and no clock uncertainty, so the top
-applies its own to them as to any cell. A clock-to-output arc is the latest
-path to the port at that corner, and a hold check at the top that reads it is
-optimistic by the spread of the paths to that port (Earliest clock to
-output). ``scan_en`` and
+applies its own to them as to any cell. A clock-to-output arc of the model is
+the latest path to the port at that corner, and the same arc of the minimum
+model is the earliest (Earliest clock to output). The top reads the model for
+the latest arrivals and the minimum model for the earliest
+(``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). ``scan_en`` and
 ``scan_mode`` have no arcs, since the functional mode holds them low, and
 neither have the APB inputs that the block does not read (``apb_penable``,
 ``apb_paddr[1:0]``, ``apb_pprot``). The resets have setup arcs only, for
 their rising edge.
 
-.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 20 at SS (``make clock-report-final``)
+.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 21 at SS (``make clock-report-final``)
    :header-rows: 1
 
    * - clock
      - SS
    * - ``core_clk``
-     - 405.9 ps
+     - 404.8 ps
    * - ``apb_clk``
-     - 265.4 ps
+     - 264.2 ps
 
-The FF figures were not measured on run 20. Run 8 read 225 ps for
+The FF figures were not measured on run 21. Run 8 read 225 ps for
 ``core_clk`` and 80 ps for ``apb_clk`` at FF.
 
 The netlist and SPEF serve flat timing of the chip. ASAP7 has one set of
@@ -184,8 +193,8 @@ then times every port through each model and through the final database at
 that corner, one corner a session, with the clocks, case analysis and output
 loads of the functional constraints and no derate or uncertainty. For each
 clock that times a port on either side it takes the setup and hold arcs of an
-input and the latest and earliest clock-to-output arcs of an output, for the
-rising and the falling port. Each arc must be in both and agree within 3 ps
+input, and the latest clock-to-output arc of an output from the model and the
+earliest from the minimum model, for the rising and the falling port. Each arc must be in both and agree within 3 ps
 or 1%, whichever is more. An arc that only one side has, or a port that
 neither times, fails unless it is listed below. The database session takes
 about 15 minutes a corner, and ``make -j2`` runs the two corners side by
@@ -195,9 +204,11 @@ An input arc is the database's own path and agrees to the rounding of the
 figures (0.01 ps). An output arc takes the load beyond the pin from its
 driver's own table, so it leaves out the resistance of the wire between the
 driver and the pin, which with the port buffer beside its pin costs under
-3 ps at these loads. ``make views-check-case`` must fail on three copies of a model: one without the
-setup arc of ``xfm_ready`` at SS, one without the clock-to-output arc of
-``xfm_last`` at FF, and one whose ``desc_ready`` is 10 ps late at FF.
+3 ps at these loads. ``make views-check-case`` must fail on four edited
+models: one without the setup arc of ``xfm_ready`` at SS, one without the
+clock-to-output arcs of ``xfm_last`` at FF, one whose ``desc_ready`` is
+10 ps late at FF, and a minimum model whose ``desc_ready`` is 10 ps late at
+FF.
 
 .. list-table:: Arcs that the models leave out
    :header-rows: 1
@@ -220,12 +231,8 @@ setup arc of ``xfm_ready`` at SS, one without the clock-to-output arc of
      - assertion reaches the logic only through the synchronizers'
        asynchronous clear, and the timer does not time through clear and
        preset arcs, so the database has no check on it either
-   * - every output
-     - earliest clock to output
-     - ``write_timing_model`` writes the latest path, and the one arc also
-       serves as the earliest
 
-.. list-table:: Model against database, run 20's final database (model minus database, ps)
+.. list-table:: Model against database, run 21's final database (model minus database, ps)
    :header-rows: 1
 
    * - ports
@@ -235,64 +242,88 @@ setup arc of ``xfm_ready`` at SS, one without the clock-to-output arc of
    * - ``desc_*`` inputs, ``xfm_ready``
      - setup and hold, 1,168
      - -0.01 to +0.01
-     - -0.01 to 0.00
+     - 0.00 to +0.01
    * - ``apb_*`` inputs
      - setup and hold, 192
-     - -0.01 to 0.00
      - -0.01 to +0.01
+     - 0.00 to +0.01
    * - ``scan_in``
      - setup and hold, 64
-     - -0.01 to 0.00
-     - 0.00 to +0.01
+     - 0.00
+     - 0.00
    * - ``core_rst_n``, ``apb_rst_n``
      - setup of the rising edge, 3
      - 0.00
      - 0.00
    * - ``desc_ready``
-     - clock to output, 2
-     - -0.35 to -0.34
+     - latest clock to output, 2
      - -0.36 to -0.35
+     - -0.37
+   * - ``desc_ready``
+     - earliest clock to output, 2
+     - -0.34
+     - -0.36
    * - ``xfm_data``
-     - clock to output, 128
-     - -1.22 to -0.95
-     - -1.21 to -0.97
+     - latest clock to output, 128
+     - -1.34 to -1.07
+     - -1.33 to -1.10
+   * - ``xfm_data``
+     - earliest clock to output, 128
+     - -1.28 to -0.95
+     - -1.32 to -1.07
    * - ``xfm_last``
-     - clock to output, 2
-     - -1.18 to -1.11
-     - -1.20 to -1.14
+     - latest clock to output, 2
+     - -1.31 to -1.25
+     - -1.32 to -1.28
+   * - ``xfm_last``
+     - earliest clock to output, 2
+     - -1.28 to -1.21
+     - -1.31 to -1.25
    * - ``xfm_valid``
-     - clock to output, 2
-     - -1.16 to -1.14
-     - -1.17 to -1.16
+     - latest clock to output, 2
+     - -1.24 to -1.22
+     - -1.26 to -1.25
+   * - ``xfm_valid``
+     - earliest clock to output, 2
+     - -1.06 to -0.81
+     - -1.23 to -1.13
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - clock to output, 68
-     - -0.85 to -0.61
-     - -0.86 to -0.63
+     - latest clock to output, 68
+     - -0.88 to -0.63
+     - -0.89 to -0.64
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - earliest clock to output, 68
+     - -0.83 to -0.54
+     - -0.88 to -0.63
    * - ``scan_out``
-     - clock to output, 32
-     - -0.88 to -0.67
-     - -0.90 to -0.70
+     - latest clock to output, 32
+     - -0.89 to -0.66
+     - -0.91 to -0.69
+   * - ``scan_out``
+     - earliest clock to output, 32
+     - -0.86 to -0.63
+     - -0.90 to -0.67
 
-Every one of the 1,661 arcs compared at each corner lies within the
-tolerance, and the check passes. With every output's buffer fixed beside
-its pin, the models' clock-to-output arcs are at most 1.22 ps early at SS
-and 1.21 ps at FF. Release 1.0's models, whose output drivers lay up to
-48.3 um from their pins, were up to 12.6 ps early at SS and 13.6 ps at FF
-on ``xfm_valid`` (run 15).
+Every one of the 1,895 arcs compared at each corner lies within the
+tolerance, and the check passes (run 21, ``make views-check``). With every
+output's buffer fixed beside its pin, the clock-to-output arcs of both
+models are at most 1.34 ps early at SS and 1.33 ps at FF.
 
 Earliest clock to output
 ------------------------
 
-The models carry one clock-to-output arc for each output and edge, the
-latest path, and a timer uses the same arc for a hold check. Where an output
-has paths of different lengths, the database's earliest path is shorter.
-``make views-check`` prints the database's earliest figure beside each
-latest one. The four gated handshake outputs differ most, by 45 to 379 ps,
-because their latest path starts at a reset synchronizer and passes the
-reset gate, while the earliest starts at the handshake register itself (as
-traced at FF).
+``write_timing_model`` writes one clock-to-output arc for each output and
+edge, the latest path. Where an output has paths of different lengths, the
+earliest is shorter, so each model has a minimum model beside it whose
+clock-to-output tables are moved by the earliest arrival less the latest.
+Both arrivals are measured at the output pin in the session that writes the
+model, under the same conditions (``scripts/views/timing_model.tcl``,
+``scripts/views/earliest_arcs.py``). The setup and hold arcs of the inputs
+are the same in both. The four gated handshake outputs differ most, because
+their latest path starts at the core reset synchronizer and passes the reset
+gate, while the earliest starts at the handshake register itself.
 
-.. list-table:: Latest and earliest clock to output, run 20's final database (ps, the edge with the larger difference at SS)
+.. list-table:: Latest and earliest clock to output, run 21's final database (ps, the edge with the larger difference)
    :header-rows: 1
 
    * - output
@@ -301,40 +332,34 @@ traced at FF).
      - FF latest
      - FF earliest
    * - ``desc_ready``
-     - 687.1
-     - 571.1
-     - 407.2
-     - 336.4
+     - 717.5
+     - 595.3
+     - 431.1
+     - 351.8
    * - ``xfm_valid``
-     - 640.1
-     - 581.7
-     - 383.6
-     - 338.5
+     - 662.5
+     - 580.0
+     - 403.7
+     - 339.4
    * - ``apb_pready``
-     - 631.6
-     - 407.3
-     - 379.8
-     - 238.3
+     - 661.1
+     - 394.3
+     - 404.1
+     - 233.3
    * - ``apb_pslverr``
-     - 747.3
-     - 368.6
-     - 454.7
-     - 224.0
+     - 678.5
+     - 394.8
+     - 423.5
+     - 235.4
    * - ``xfm_last``
-     - 657.2
-     - 631.4
-     - 371.3
-     - 357.8
+     - 667.9
+     - 642.7
+     - 377.7
+     - 364.3
 
-On every other output the earliest path is 13 to 29 ps shorter than the
-latest at SS (``xfm_data`` 26.2 to 28.0, ``apb_prdata`` 14.9 to 19.2,
-``scan_out`` 13.2 to 28.8) and 7 to 15 ps at FF. A hold check that reads
-the models is therefore optimistic by these differences, up to 231 ps at FF
-on ``apb_pslverr``. The models serve setup at the top. Hold at the block's
-outputs is timed at the top from the block's netlist and SPEF, read flat
-with the top's own, which is the hold reference of the hand-off. A top that
-times hold from the models alone must take the earliest figures above in
-place of the model's arc.
+On every other output the earliest path is 16 to 30 ps shorter than the latest
+at SS and 9 to 15 ps at FF. The view check compares each earliest arc of the
+minimum models with the database's earliest path.
 
 Clocks
 ======
@@ -413,7 +438,7 @@ also drives the test enable of every clock gate, so all gates are open during
 shift. No chain ends on the first stage of a synchronizer. In functional mode
 ``scan_en`` and ``scan_mode`` must be held low.
 
-.. list-table:: Chains of run 20's final netlist, as traced by ``make scan-shift``
+.. list-table:: Chains of run 21's final netlist, as traced by ``make scan-shift``
    :header-rows: 1
 
    * - chains
@@ -476,32 +501,32 @@ changes. The table and the sign-off configuration's sources are written by
 
 Each SRAM is joined to the grid by straps of its own on M5 to M7 under the
 core grid's M8, which runs on over the macro (floorplan, Layers and power
-grid). On run 20's final database, sign-off's ir check reads 1.44% on
-``VDD`` (10.1 mV) and 1.20% on ``VSS`` (8.4 mV) from these sites alone. Release 1.0's
+grid). On run 21's final database, sign-off's ir check reads 1.49% on
+``VDD`` (10.4 mV) and 1.20% on ``VSS`` (8.4 mV) from these sites alone. Release 1.0's
 grid, whose M8 stopped at every SRAM, needed six more sites over the SRAMs
 and read 12.9% on ``VSS`` without them.
 
-.. list-table:: Power of run 20's final netlist at TT with extracted parasitics
+.. list-table:: Power of run 21's final netlist at TT with extracted parasitics
    :header-rows: 1
 
    * - window of the workload run
      - standard cells
      - share of full load
    * - idle (clocks running, no frame)
-     - 3.020 mW
-     - 14.7%
+     - 2.901 mW
+     - 14.1%
    * - half the lanes loaded
-     - 11.904 mW
-     - 57.9%
+     - 11.880 mW
+     - 57.7%
    * - full load (all lanes scanning)
-     - 20.561 mW
+     - 20.600 mW
      - 100%
 
 The standard-cell figures come from ``make power-ratios`` with the activity
 of the gate-level workload run. The SRAMs add the specification's estimates
 of 6 mW per 256x256, 3 mW per 64x256, 2 mW per 256x64 and 1.5 mW per 256x32,
-20 mW for the six. Sign-off's power check puts run 20's whole workload run
-at 46.47 mW at TT, of which 39.98 mW is the SRAMs as their Liberty views and
+20 mW for the six. Sign-off's power check puts run 21's whole workload run
+at 46.35 mW at TT, of which 39.98 mW is the SRAMs as their Liberty views and
 those estimates give it. Every figure that includes the SRAMs is an
 estimate, because their views are typical only and their power is assumed.
 
@@ -567,20 +592,20 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 20, on which every check of the sign-off command
-passes except the two that compare with committed files (``rebuilt`` and
-``record``, record "The ECO's router, clock spacing rules and late port
-gates (runs 19, 20)"). Release 1.0's views were those of run 15, on which
-the whole sign-off run gave SIGNOFF PASS. What reaches the chip
-integration: the models have no earliest clock-to-output arc of their own
-(Earliest clock to output above); the clock tree exceeds the
-specification's skew and insertion targets (``core_clk`` 85.6 ps and
-458.4 ps) while every port register lies within 33.4 ps of the mean;
-``scan_en`` and ``scan_mode`` have no port buffer, because both modes'
+The views are those of run 21, the only run of the current design. Its
+sign-off fails port skew, the ``rtl`` check and ``rebuilt``, record
+"One core reset synchronizer, SRAM check derate, minimum models (run 21)".
+Release 1.0's views were those of run 15, on which the whole sign-off run
+gave SIGNOFF PASS. What reaches the chip integration: the west input
+registers behind one port gate are clocked up to 49.5 ps before the mean
+at SS, against a window of 42.1 ps; the clock tree exceeds the
+specification's skew and insertion targets (``core_clk`` 110.0 ps and
+465.2 ps); ``scan_en`` and ``scan_mode`` have no port buffer, because both modes'
 constraints hold them constant.
 
 The SRAMs have only typical Liberty views, and the same view stands in at SS
-and FF. Their timing is derated by 10% in the block's constraints, but every
+and FF. The block's constraints derate their clock-to-output arcs and their
+setup and hold checks by 10%, so the checks are timed at 55 ps, but every
 arc of the models that passes through an SRAM, and every power figure above
 that includes one, is an estimate. Their power in the sign-off run is that
 of their typical Liberty views (3.3 mW each, whatever the size) with the
@@ -598,10 +623,10 @@ again, bisecting to 0.01, until the path fails. For setup the late derate
 rises from 1.0 to 3.0 on the SRAM's cell delays and setup check. For hold the
 early derate falls from 1.0 to 0.3 on its cell delays. OpenSTA scales a hold
 check by the early derate, so lowering it only shortens the hold time, and
-the captured hold paths are measured by raising the hold check instead. Note
-that the constraints' 10% reaches only the clock-to-output arcs, so the setup
-and hold checks are timed at the view's 50 ps. The figures are run 20's and
-rest on the typical-only views, so they are estimates.
+the captured hold paths are measured by raising the hold check instead. Each
+factor is against the view's own figures, so the constraints stand at 1.10 on
+the checks and on the late delays, and at 0.90 on the early delays. The
+figures rest on the typical-only views, so they are estimates.
 
 .. list-table:: SRAM paths of run 20: worst slack and the SRAM derate at which the path first fails
    :header-rows: 1

@@ -110,10 +110,14 @@ Known limitations
 Release 1.1
 ===========
 
-Release 1.1 is in preparation and has no commit yet. Its views, those of
-run 20, were committed at commit 40aabd2 (``runs/eco-clock-rules.rst``).
-Run 20 took run 18's routed database through the ECO, the finish stage and
-the views, and its sign-off passes every check except the two that compare
-with committed files. The release is declared once one uninterrupted
-``make signoff`` of one commit, on 12 threads in a clean checkout, gives
-SIGNOFF PASS with its ``rebuilt`` check comparing its views with run 20's.
+Release 1.1 is in preparation and has no commit yet. Since run 20 the RTL
+has one ``core_clk`` synchronizer of ``core_rst_n`` in place of two, the
+constraints derate the SRAMs' setup and hold checks, and the views include
+a minimum timing model for each corner. The committed views are those of
+run 21, a whole ``make signoff`` of commit a315675 whose views and sign-off
+ran at commit d26c5f8 on the same database
+(``runs/reset-sync-min-models.rst``). Its sign-off fails port skew, the
+``rtl`` check and ``rebuilt``. The release is declared once one
+uninterrupted ``make signoff`` of one commit, on 12 threads in a clean
+checkout, gives SIGNOFF PASS with its ``rebuilt`` check comparing its views
+with the committed ones.

@@ -10,11 +10,12 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 20's final database, whose views are those of release 1.1 (die
-285.17 x 145.26 um): lane array green, generator yellow, scorer cyan,
-refit magenta, match writer red, registers dark green, other logic grey,
-with the signal wiring on M4 to M7 drawn over them. The picture is made by
-`make picture`.
+Run 21's final database, the current design (die 285.17 x 145.26 um):
+lane array green, generator yellow, scorer cyan, refit magenta, match
+writer red, registers dark green, other logic grey, with the signal wiring
+on M4 to M7 drawn over them. The ECO's route of this database left 276
+markers (`runs/reset-sync-min-models.rst`). The picture is made by `make
+picture`.
 
 **Status: not signed off.** The specification calls the block signed off
 when one whole `make signoff` gives SIGNOFF PASS and every project script
@@ -29,20 +30,33 @@ pin, setup is repaired once after detailed placement, the view check
 compares every port's arcs, and the ECO drops the clock tree's spacing
 rules before it routes, runs in two passes and taps late port gates one
 level up the tree (floorplan document, Layers and power grid, Port buffers
-and Setup budget; specification, Routing ECO). Run 20 took run 18's routed
-database of these changes (commit 34bb300) through the ECO, finish and
-views at commit 0023587 (`runs/eco-clock-rules.rst`). Its sign-off passes
-every check except `rebuilt` and `record`, which compare with committed
-files that still held earlier results: functional setup +4.0 ps at SS,
-hold +3.0 ps at FF, port skew within 42.1 ps, routing, DRC and LVS clean,
-and 1.44% and 1.20% IR drop from the regular bump sites. Of the project's
-own scripts, xcheck, scan shift, utilization, SLVT share, the power ratios
-and the view check pass on it, and the clock report fails (`core_clk` skew
-85.6 ps and latest sink 458.4 ps against 42.1 and 421 ps, `apb_clk` skew
-49.2 ps), as `signoff/pending` lists with the cell count against the plan.
-Run 20's views are committed. The release's clean `make signoff` of one
-commit, which must rebuild them, has not run yet, so release 1.1 is not
-declared and the rows below name the run that gave each figure.
+and Setup budget; specification, Routing ECO). Three faults were then
+mended: one `core_clk` synchronizer of `core_rst_n` now drives both the
+core reset and the west and east handshake gates (two copies could release
+on different edges and lose a start beat), the SRAM derate reaches the
+SRAMs' setup and hold checks, and minimum timing models carry each output's
+earliest clock-to-output path, which the view check compares.
+
+Run 21, a whole `make signoff` of commit a315675 from a clean clone
+(`runs/reset-sync-min-models.rst`), is the only run of the current design.
+It passes every check of the sign-off command but three: `clocks` (port
+skew at SS, the west input registers of one port gate 49.5 ps before the
+mean against 42.1 ps, after the ECO tapped that gate's buffer one level up),
+`rtl` (237 registers not shown equal to the RTL, behind three RTL registers
+and 69 netlist registers that synthesis recoded and the check cannot pair,
+while `equiv`, `gatesim` and the bench pass), and `rebuilt` (the committed
+views were then run 20's). Setup is met by +12.5 ps at SS and hold by
++3.1 ps at FF with the SRAM derate on the SRAMs' checks, routing, DRC
+(87 sampled windows) and LVS pass, and IR drop is 1.49% at most. The
+ECO's detailed route reported 276 markers that it could not remove, while
+sign-off's routing and DRC checks find none. The views were written again
+after a fix of the views script (commit d26c5f8) on the same database, and
+the sign-off command ran then. Of the project's own scripts, xcheck, scan
+shift, utilization, SLVT share, the power ratios and the view check pass,
+and the clock report fails. Run 21's views are committed in `views/`.
+Release 1.1 is not declared, since run 21 does not sign off and its views
+have not been rebuilt by a second run. Rows below name the run that gave
+each figure.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -56,23 +70,23 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +4.0 ps at SS | run 20, `runs/eco-clock-rules.rst` |
-| hold at SS and FF | met | sign-off: met; worst +3.0 ps at FF | run 20 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +12.5 ps at SS, SRAM paths estimates | run 21, `runs/reset-sync-min-models.rst` |
+| hold at SS and FF | met | sign-off: met with the SRAM derate on the SRAM checks; worst +3.1 ps at FF | run 21 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,309 synthesized cells at six lanes, 97,283 standard cells after routing | run 20, `make slvt-share` |
-| SLVT share | at most 32% of cells | 15.2% of standard cells | run 20, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 52.99% at the start, 59.61% at the end | run 20, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M5 to M9 over the SRAMs, M8 and M9 elsewhere | run 20, `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; every port register within 33.4 ps of the mean at SS (at most 42.1 ps); sign-off's port skew passes | run 20, `make clock-report-final` |
-| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 85.6 ps, latest sink 458.4 ps; sign-off's clock slew passes at every corner | run 20, `make clock-report-final` |
-| routing | clean | router clean after seven iterations, the ECO's route after four; sign-off's routing, DRC (87 sampled windows) and LVS pass (0 markers, 0 shorts, 0 opens) | runs 18 and 20 |
-| static IR drop | 3% per rail | sign-off: 1.44% on VDD, 1.20% on VSS, fed at the regular bump grid alone | run 20, `doc/integration.rst` |
-| idle power | at most 15% of full load | 14.7% (3.020 of 20.561 mW) on the final netlist with extracted parasitics, standard cells at TT | run 20, `make power-ratios` |
-| half-load power | at most 70% of full load | 57.9% (11.904 of 20.561 mW), same conditions | run 20, `make power-ratios` |
-| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 20 |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 20, `make scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20; the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
+| size | about 50,000 cells | 88,301 synthesized cells at six lanes, 96,587 standard cells after routing | run 21, `make slvt-share` |
+| SLVT share | at most 32% of cells | 15.3% of standard cells | run 21, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 53.00% at the start, 59.47% at the end | run 21, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M5 to M9 over the SRAMs, M8 and M9 elsewhere | run 21, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; sign-off's port skew fails: 12 west input registers up to 49.5 ps before the mean at SS (at most 42.1 ps), every other port group within 27.0 ps | run 21, `make clock-report-final` |
+| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 110.0 ps, latest sink 465.2 ps; sign-off's clock slew passes at every corner | run 21, `make clock-report-final` |
+| routing | clean | router clean after nine iterations; the ECO's route stopped at 276 markers of its own; sign-off's routing, DRC (87 sampled windows, 0 violations) and LVS pass | run 21 |
+| static IR drop | 3% per rail | sign-off: 1.49% (10.4 mV) at most, fed at the regular bump grid alone | run 21, `doc/integration.rst` |
+| idle power | at most 15% of full load | 14.1% (2.901 of 20.600 mW) on the final netlist with extracted parasitics, standard cells at TT | run 21, `make power-ratios` |
+| half-load power | at most 70% of full load | 57.7% (11.880 of 20.600 mW), same conditions | run 21, `make power-ratios` |
+| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 21 |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 21, `make scan-shift` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 (run 21); the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
 Open items stand in `signoff/pending`. The release record, its views and
@@ -85,8 +99,9 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs, side by side, the function checks (pytest on the model, the unit
-testbenches in Verilator, the four-state reset check in Icarus, the proof
-that every clock gate is open during the core reset, and `signoff run
+testbenches in Verilator, the four-state reset check and the reset release
+bench in Icarus, the proof that every clock gate is open during the core
+reset, and `signoff run
 signoff/lucerne_gme.toml --only lock,design,bench,mutants,coverage`) and
 the flow through global placement. The placement and floorplan checks,
 their bad-input cases and `signoff run --early` then read the placed
@@ -122,13 +137,14 @@ must fail:
 | `make slvt-share` | at most 32% SLVT cells |
 | `make power-ratios` | idle and half-load standard-cell power against full load, from the gate-level workload run with extracted parasitics |
 | `make clock-report-final` | skew, insertion delay and port register offsets of the routed clock tree at SS against the specification's tree targets |
-| `make views-check` | the LEF's pins against the floorplan, and every port's setup, hold and clock-to-output arcs in both timing models against the routed database's own timing |
+| `make views-check` | the LEF's pins against the floorplan, and every port's setup and hold arcs and latest clock-to-output arcs in the SS and FF models, and its earliest clock-to-output arcs in the minimum models, against the routed database's own timing |
 
 Other targets: `make triage` (failing endpoints of the placed design by
 unit), `make cases` (regenerates the bench vectors from the model),
 `make views` (the hand-off views: GDS, LEF, SS and FF timing models written
-one corner a session, netlist, SPEF and both modes' SDC, in `build/views`;
-the LEF and models are also committed in `views/`), `make sram-margin` (the worst SRAM-launched and SRAM-captured paths, setup at SS and hold at FF, and the SRAM derate at which each fails, a report), `make picture` (the layout picture above).
+one corner a session with a minimum model of each for hold, netlist, SPEF
+and both modes' SDC, in `build/views`; the LEF and models are also committed
+in `views/`), `make sram-margin` (the worst SRAM-launched and SRAM-captured paths, setup at SS and hold at FF, and the SRAM derate at which each fails, a report), `make picture` (the layout picture above).
 
 Tools the project needs: `signoff`, the sign-off command, whose SIGNOFF PASS
 alone counts as signed off; OpenROAD-flow-scripts with OpenROAD and Yosys
@@ -148,7 +164,7 @@ abstracts.
 | `flow/` | OpenROAD-flow-scripts configuration, hooks, floorplan script |
 | `scripts/` | unit test and timing scripts, placement and clock reports, own checks, picture |
 | `mk/` | make targets of the project's own checks, the clock report and the hand-off views |
-| `views/` | hand-off LEF and SS and FF timing models, generated by `make views` |
+| `views/` | hand-off LEF and SS and FF timing models with their minimum models, generated by `make views` |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records, and the whole sign-off run's figures (`runs/signoff.csv`, written by `make signoff-run`) |
