@@ -628,7 +628,7 @@ factor is against the view's own figures, so the constraints stand at 1.10 on
 the checks and on the late delays, and at 0.90 on the early delays. The
 figures rest on the typical-only views, so they are estimates.
 
-.. list-table:: SRAM paths of run 20: worst slack and the SRAM derate at which the path first fails
+.. list-table:: SRAM paths of run 21: worst slack and the SRAM derate at which the path first fails
    :header-rows: 1
 
    * - SRAM
@@ -637,48 +637,47 @@ figures rest on the typical-only views, so they are estimates.
      - hold at FF, launched
      - hold at FF, captured, hold check raised
    * - ``u_desc_bank0``
-     - 477.4 ps, none to 3.0
-     - 216.7 ps, none to 3.0
-     - 154.3 ps, none to 0.3
-     - 5.6 ps, 1.12
+     - 490.0 ps, none to 3.0
+     - 214.0 ps, none to 3.0
+     - 124.8 ps, 0.32
+     - 9.2 ps, 1.29
    * - ``u_desc_bank1``
-     - 456.5 ps, none to 3.0
-     - 248.1 ps, none to 3.0
-     - 160.5 ps, none to 0.3
-     - 8.8 ps, 1.18
+     - 469.9 ps, none to 3.0
+     - 267.1 ps, none to 3.0
+     - 122.2 ps, 0.33
+     - 21.0 ps, 1.53
    * - ``u_coord_bank0``
-     - 479.4 ps, none to 3.0
-     - 240.6 ps, none to 3.0
-     - 167.0 ps, none to 0.3
-     - 20.4 ps, 1.41
+     - 508.5 ps, none to 3.0
+     - 239.3 ps, none to 3.0
+     - 154.2 ps, none to 0.3
+     - 15.2 ps, 1.41
    * - ``u_coord_bank1``
-     - 547.9 ps, none to 3.0
-     - 212.4 ps, none to 3.0
-     - 130.3 ps, 0.30
-     - 19.3 ps, 1.39
+     - 534.4 ps, none to 3.0
+     - 227.9 ps, none to 3.0
+     - 136.9 ps, none to 0.3
+     - 13.7 ps, 1.38
    * - ``u_match_ram``
-     - 492.6 ps, none to 3.0
-     - 41.2 ps, 1.83
-     - 161.0 ps, none to 0.3
-     - 3.0 ps, 1.07
+     - 508.0 ps, none to 3.0
+     - 48.6 ps, 2.08
+     - 150.9 ps, none to 0.3
+     - 5.6 ps, 1.22
    * - ``u_hyp_ram``
-     - 418.0 ps, none to 3.0
-     - 177.5 ps, none to 3.0
-     - 143.0 ps, none to 0.3
-     - 3.3 ps, 1.07
+     - 386.3 ps, 2.88
+     - 176.7 ps, none to 3.0
+     - 141.5 ps, none to 0.3
+     - 4.9 ps, 1.20
 
 Every setup path passes with the SRAM delays and setup times well beyond 1.4
 times the view's, the ratio of the kit's standard cells from TT to SS
 (``BUFx4_ASAP7_75t_R`` at its smallest load, 23.8 and 33.5 ps). Hold is the
-narrow side. The captured paths fail once the hold time at FF exceeds the
-view's 50 ps by 7% at ``u_hyp_ram`` and ``u_match_ram``, by 12% and 18% at
-the descriptor banks and by about 40% at the coordinate banks. The
-routing ECO repairs hold with 3 ps of margin, and the data inputs of these
-two RAMs are its last paths. A
-supplier's FF view with more than 53 ps of input hold therefore needs hold
-repair of the block against that view. The launched hold path of
-``u_coord_bank1`` fails only when its clock-to-output delay falls to 30% of
-the view's.
+narrow side. With the constraints' 10% on the hold check the captured paths
+keep 4.9 to 21.0 ps, and they fail once the hold time at FF exceeds the
+view's 50 ps by 20% at ``u_hyp_ram``, 22% at ``u_match_ram``, 29% and 53%
+at the descriptor banks and about 40% at the coordinate banks. A supplier's
+FF view with more than 60 ps of input hold therefore needs hold repair of
+the block against that view. The launched hold paths of the descriptor
+banks fail only when their clock-to-output delay falls to a third of the
+view's.
 
 The view check covers every arc of the models at both corners and the pins
 of the LEF, not its obstructions. It does not cover the assertion of the
