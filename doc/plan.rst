@@ -516,9 +516,13 @@ far-sink buffer of its own, when its copy was tapped on a net far from it
 (section "Clock trees"). In run 18 three west-port gates ended so, and their
 ``y_q`` and ``eof_q`` flops clocked 57.6 ps after the mean at SS, beyond the
 42.1 ps port window. The ECO therefore first takes every port register
-whose late arrival lies more than 30 ps after the mean, and where its gate
-is driven by a buffer of its own, it taps that buffer one level up the
-tree and gives the buffer and the gate SLVT.
+whose late arrival lies more than 30 ps after the mean, where its gate is
+driven by a buffer of its own, and gives the buffer and the gate SLVT. A
+gate whose registers are still more than 30 ps late then has that buffer
+tapped one level up the tree. The registers are timed again after the
+move, and the move is undone unless it brings them nearer the mean,
+because a buffer that skips a delay buffer of the tree step can overshoot
+(run 21's gate went from 30.0 ps late to 49.5 ps early).
 
 The first repair step changes no wire. In this kit the SLVT, LVT and RVT versions of a
 cell have the same outline and pin shapes (all 450 pairs in the three

@@ -302,7 +302,10 @@ proc setup_vt_swaps {} {
 # Port budgets count from the mean clock arrival. The tree step taps a port register's gate on a net that
 # arrives near the mean, but the far-sink pass after it can then put a buffer of its own in front of that
 # gate, and run 18's flops behind three such gates (y_q and eof_q of the west port) clocked 57.6 ps after
-# the mean at SS. Each such buffer is tapped one level up the tree instead, and it and its gate take SLVT.
+# the mean at SS. Such a buffer and its gate take SLVT first, and a gate still late is tapped one level up
+# the tree. That move can overshoot: run 21's gate u_icg_21 went from 30.0 ps late to 49.5 ps early when its
+# delay buffer skipped the one before it. So the branch is timed again after each move, and the move is undone
+# unless it brings the gate's registers nearer the mean.
 set port_clock_window 30
 
 proc net_driver {net} {
@@ -321,7 +324,7 @@ proc faster_master {inst} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
 }
 
-proc late_port_buffers {window} {
+proc mean_clock_arrival {} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -330,7 +333,23 @@ proc late_port_buffers {window} {
       incr count
     }
   }
-  set mean [expr {$total / $count}]
+  return [expr {$total / $count}]
+}
+
+# earliest and latest clock arrival at a gate's registers, against the mean
+proc gate_offsets {sinks mean} {
+  set early inf
+  set late -inf
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    set early [expr {min($early, $arrival - $mean)}]
+    set late [expr {max($late, $arrival - $mean)}]
+  }
+  return [list $early $late]
+}
+
+proc late_port_buffers {window} {
+  set mean [mean_clock_arrival]
   set cells [get_fanout -from [get_ports {desc_* xfm_* scan_in*} -filter "direction == input"] \
     -endpoints_only -only_cells -flat]
   lappend cells {*}[get_fanin -to [get_ports {desc_* xfm_* scan_out*} -filter "direction == output"] \
@@ -358,8 +377,9 @@ proc late_port_buffers {window} {
       if {$tree eq "NULL" || ![string match BUF* [[[$tree getInst] getMaster] getName]]} {
         continue
       }
+      set sinks [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
       dict set buffers [[$buffer getInst] getName] \
-        [list [$buffer getInst] [$gate getInst] [[[$tree getInst] findITerm A] getNet] $late]
+        [list [$buffer getInst] [$gate getInst] [[[$tree getInst] findITerm A] getNet] $late $sinks]
     }
   }
   return $buffers
@@ -367,7 +387,7 @@ proc late_port_buffers {window} {
 
 set late_gates [expr {$wires ? [late_port_buffers $port_clock_window] : {}}]
 dict for {name late} $late_gates {
-  lassign $late buffer gate upper offset
+  lassign $late buffer gate
   foreach inst [list $buffer $gate] {
     set faster [faster_master $inst]
     if {$faster ne "NULL"} {
@@ -375,18 +395,37 @@ dict for {name late} $late_gates {
     }
   }
 }
-if {[dict size $late_gates]} {
-  start_incremental
-}
+sta::arrivals_invalid
+
+set mean [mean_clock_arrival]
 dict for {name late} $late_gates {
-  lassign $late buffer gate upper offset
+  lassign $late buffer gate upper offset sinks
+  lassign [gate_offsets $sinks $mean] early swapped_late
+  if {$swapped_late <= $port_clock_window} {
+    puts [format "eco: port gate %s at %+.1f ps, %+.1f ps with SLVT: not moved" [$gate getName] $offset \
+      $swapped_late]
+    continue
+  }
+  start_incremental
   set input [$buffer findITerm A]
+  set tap [$input getNet]
   $input disconnect
   $input connect $upper
-  puts [format "eco: port gate %s at %+.1f ps: its buffer %s moved to %s" [$gate getName] $offset $name \
-    [$upper getName]]
+  sta::arrivals_invalid
+  lassign [gate_offsets $sinks $mean] moved_early moved_late
+  set before [expr {max(abs($early), abs($swapped_late))}]
+  set after [expr {max(abs($moved_early), abs($moved_late))}]
+  if {$after < $before} {
+    puts [format "eco: port gate %s at %+.1f ps, %+.1f ps with SLVT: its buffer %s moved to %s, %+.1f to %+.1f ps" \
+      [$gate getName] $offset $swapped_late $name [$upper getName] $moved_early $moved_late]
+  } else {
+    $input disconnect
+    $input connect $tap
+    sta::arrivals_invalid
+    puts [format "eco: port gate %s at %+.1f ps, %+.1f ps with SLVT: a move to %s gives %+.1f to %+.1f ps, so it stays" \
+      [$gate getName] $offset $swapped_late [$upper getName] $moved_early $moved_late]
+  }
 }
-sta::arrivals_invalid
 
 if {[violations]} {
   slew_vt_swaps
