@@ -20,6 +20,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 
+# Registers keep their RTL names, which the sign-off comparison with the RTL pairs them by. The frontend
+# leaves arrays as registers and processes unlowered, and flow/synth_keep.tcl lowers them without ROMs.
+export SYNTH_SLANG_ARGS = --no-proc --no-implicit-memories
+
 # only the units keep their hierarchy, by name in flow/synth_keep.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000

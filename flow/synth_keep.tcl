@@ -3,3 +3,9 @@
 foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 "$unit\$*"
 }
+
+# processes without ROMs, and constant selects as multiplexers
+# A case of constants becomes a ROM, and so does a constant indexed by a register (the rank's inverted index
+# bits). Synthesis then folds the register into the ROM's read port and builds a new one without a name.
+yosys proc -norom
+bmuxmap

@@ -42,6 +42,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Both registers are left out of the netlist: synthesis finds their next state constant (1), since those
+# columns of the threshold tree hold only the constant bits of the sign-extended rows.
+[[retimed]]
+registers = ["u_scorer.u_projector.bound_rows"]
+reason = "synthesis replaces bound_rows[48] and bound_rows[49] by the constant that is their next state in every cycle"
+
 # arms under a clock gate that only scan_en can open, and states or codes the RTL never forms
 [[coverage.exclude]]
 module = "lg_generator"
