@@ -166,17 +166,17 @@ neither have the APB inputs that the block does not read (``apb_penable``,
 ``apb_paddr[1:0]``, ``apb_pprot``). The resets have setup arcs only, for
 their rising edge.
 
-.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 21 at SS (``make clock-report-final``)
+.. list-table:: Mean clock arrival at the flip-flops from an ideal edge at the pin, run 22 at SS (``make clock-report-final``)
    :header-rows: 1
 
    * - clock
      - SS
    * - ``core_clk``
-     - 404.8 ps
+     - 391.2 ps
    * - ``apb_clk``
-     - 264.2 ps
+     - 258.5 ps
 
-The FF figures were not measured on run 21. Run 8 read 225 ps for
+The FF figures were not measured on run 22. Run 8 read 225 ps for
 ``core_clk`` and 80 ps for ``apb_clk`` at FF.
 
 The netlist and SPEF serve flat timing of the chip. ASAP7 has one set of
@@ -232,7 +232,7 @@ FF.
        asynchronous clear, and the timer does not time through clear and
        preset arcs, so the database has no check on it either
 
-.. list-table:: Model against database, run 21's final database (model minus database, ps)
+.. list-table:: Model against database, run 22's final database (model minus database, ps)
    :header-rows: 1
 
    * - ports
@@ -245,69 +245,69 @@ FF.
      - 0.00 to +0.01
    * - ``apb_*`` inputs
      - setup and hold, 192
+     - -0.01 to 0.00
      - -0.01 to +0.01
-     - 0.00 to +0.01
    * - ``scan_in``
      - setup and hold, 64
      - 0.00
      - 0.00
    * - ``core_rst_n``, ``apb_rst_n``
      - setup of the rising edge, 3
-     - 0.00
+     - -0.01 to 0.00
      - 0.00
    * - ``desc_ready``
      - latest clock to output, 2
-     - -0.36 to -0.35
-     - -0.37
+     - -0.36
+     - -0.38
    * - ``desc_ready``
      - earliest clock to output, 2
-     - -0.34
-     - -0.36
+     - -0.35 to -0.34
+     - -0.37
    * - ``xfm_data``
      - latest clock to output, 128
-     - -1.34 to -1.07
-     - -1.33 to -1.10
+     - -1.56 to -0.95
+     - -1.54 to -0.98
    * - ``xfm_data``
      - earliest clock to output, 128
-     - -1.28 to -0.95
-     - -1.32 to -1.07
+     - -1.50 to -0.83
+     - -1.53 to -0.96
    * - ``xfm_last``
      - latest clock to output, 2
-     - -1.31 to -1.25
-     - -1.32 to -1.28
+     - -1.28 to -1.22
+     - -1.26 to -1.23
    * - ``xfm_last``
      - earliest clock to output, 2
-     - -1.28 to -1.21
-     - -1.31 to -1.25
+     - -1.17 to -1.11
+     - -1.24 to -1.19
    * - ``xfm_valid``
      - latest clock to output, 2
-     - -1.24 to -1.22
-     - -1.26 to -1.25
+     - -1.15 to -1.13
+     - -1.17 to -1.14
    * - ``xfm_valid``
      - earliest clock to output, 2
-     - -1.06 to -0.81
-     - -1.23 to -1.13
+     - -0.99 to -0.79
+     - -1.13 to -1.03
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - latest clock to output, 68
-     - -0.88 to -0.63
-     - -0.89 to -0.64
+     - -0.81 to -0.61
+     - -0.82 to -0.62
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - earliest clock to output, 68
-     - -0.83 to -0.54
-     - -0.88 to -0.63
+     - -0.76 to -0.53
+     - -0.81 to -0.61
    * - ``scan_out``
      - latest clock to output, 32
-     - -0.89 to -0.66
-     - -0.91 to -0.69
+     - -0.91 to -0.66
+     - -0.93 to -0.70
    * - ``scan_out``
      - earliest clock to output, 32
-     - -0.86 to -0.63
-     - -0.90 to -0.67
+     - -0.84 to -0.64
+     - -0.91 to -0.69
 
 Every one of the 1,895 arcs compared at each corner lies within the
-tolerance, and the check passes (run 21, ``make views-check``). With every
+tolerance, and the check passes (run 22, ``make views-check``). With every
 output's buffer fixed beside its pin, the clock-to-output arcs of both
-models are at most 1.34 ps early at SS and 1.33 ps at FF.
+models are at most 1.56 ps early at SS and 1.54 ps at FF.
 
 Earliest clock to output
 ------------------------
@@ -323,7 +323,7 @@ are the same in both. The four gated handshake outputs differ most, because
 their latest path starts at the core reset synchronizer and passes the reset
 gate, while the earliest starts at the handshake register itself.
 
-.. list-table:: Latest and earliest clock to output, run 21's final database (ps, the edge with the larger difference)
+.. list-table:: Latest and earliest clock to output, run 22's final database (ps, the edge with the larger difference)
    :header-rows: 1
 
    * - output
@@ -332,32 +332,32 @@ gate, while the earliest starts at the handshake register itself.
      - FF latest
      - FF earliest
    * - ``desc_ready``
-     - 717.5
-     - 595.3
-     - 431.1
-     - 351.8
+     - 716.2
+     - 571.4
+     - 442.9
+     - 349.9
    * - ``xfm_valid``
-     - 662.5
-     - 580.0
-     - 403.7
-     - 339.4
+     - 642.3
+     - 557.9
+     - 383.5
+     - 326.0
    * - ``apb_pready``
-     - 661.1
-     - 394.3
-     - 404.1
-     - 233.3
+     - 665.9
+     - 383.5
+     - 409.8
+     - 226.0
    * - ``apb_pslverr``
-     - 678.5
-     - 394.8
-     - 423.5
-     - 235.4
+     - 630.0
+     - 347.1
+     - 382.3
+     - 210.8
    * - ``xfm_last``
-     - 667.9
-     - 642.7
-     - 377.7
-     - 364.3
+     - 588.3
+     - 561.4
+     - 342.0
+     - 327.7
 
-On every other output the earliest path is 16 to 30 ps shorter than the latest
+On every other output the earliest path is 16 to 28 ps shorter than the latest
 at SS and 9 to 15 ps at FF. The view check compares each earliest arc of the
 minimum models with the database's earliest path.
 
@@ -438,27 +438,27 @@ also drives the test enable of every clock gate, so all gates are open during
 shift. No chain ends on the first stage of a synchronizer. In functional mode
 ``scan_en`` and ``scan_mode`` must be held low.
 
-.. list-table:: Chains of run 21's final netlist, as traced by ``make scan-shift``
+.. list-table:: Chains of run 22's final netlist, as traced by ``make scan-shift``
    :header-rows: 1
 
    * - chains
      - clock
      - flip-flops each
      - inverting
-   * - 0
+   * - 0, 5 and 10
      - ``core_clk``
-     - 1,082
-     - no
-   * - 1 to 14
-     - ``core_clk``
-     - 1,083
+     - 1,077
      - yes
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``core_clk``
+     - 1,078
+     - no
    * - 15
      - ``apb_clk``
      - 84
      - no
 
-The chains hold 16,328 flip-flops, and a full load takes 1,083 shift cycles.
+The chains hold 16,251 flip-flops, and a full load takes 1,078 shift cycles.
 The lengths depend on the placement and change with every run.
 
 Power
@@ -501,31 +501,31 @@ changes. The table and the sign-off configuration's sources are written by
 
 Each SRAM is joined to the grid by straps of its own on M5 to M7 under the
 core grid's M8, which runs on over the macro (floorplan, Layers and power
-grid). On run 21's final database, sign-off's ir check reads 1.49% on
+grid). On run 22's final database, sign-off's ir check reads 1.48% on
 ``VDD`` (10.4 mV) and 1.20% on ``VSS`` (8.4 mV) from these sites alone. Release 1.0's
 grid, whose M8 stopped at every SRAM, needed six more sites over the SRAMs
 and read 12.9% on ``VSS`` without them.
 
-.. list-table:: Power of run 21's final netlist at TT with extracted parasitics
+.. list-table:: Power of run 22's final netlist at TT with extracted parasitics
    :header-rows: 1
 
    * - window of the workload run
      - standard cells
      - share of full load
    * - idle (clocks running, no frame)
-     - 2.901 mW
-     - 14.1%
+     - 2.926 mW
+     - 14.3%
    * - half the lanes loaded
-     - 11.880 mW
-     - 57.7%
+     - 11.890 mW
+     - 57.9%
    * - full load (all lanes scanning)
-     - 20.600 mW
+     - 20.536 mW
      - 100%
 
 The standard-cell figures come from ``make power-ratios`` with the activity
 of the gate-level workload run. The SRAMs add the specification's estimates
 of 6 mW per 256x256, 3 mW per 64x256, 2 mW per 256x64 and 1.5 mW per 256x32,
-20 mW for the six. Sign-off's power check puts run 21's whole workload run
+20 mW for the six. Sign-off's power check puts run 22's whole workload run
 at 46.35 mW at TT, of which 39.98 mW is the SRAMs as their Liberty views and
 those estimates give it. Every figure that includes the SRAMs is an
 estimate, because their views are typical only and their power is assumed.
@@ -592,16 +592,16 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 21, the only run of the current design. Its
-sign-off fails port skew, the ``rtl`` check and ``rebuilt``, record
-"One core reset synchronizer, SRAM check derate, minimum models (run 21)".
-Release 1.0's views were those of run 15, on which the whole sign-off run
-gave SIGNOFF PASS. What reaches the chip integration: the west input
-registers behind one port gate are clocked up to 49.5 ps before the mean
-at SS, against a window of 42.1 ps; the clock tree exceeds the
-specification's skew and insertion targets (``core_clk`` 110.0 ps and
-465.2 ps); ``scan_en`` and ``scan_mode`` have no port buffer, because both modes'
-constraints hold them constant.
+The views are those of run 22, the only run of the current design. Its
+sign-off fails ``rebuilt`` alone, because the committed views were then
+run 21's, record "Register names and timed port-gate moves (run 22)". No
+second run has rebuilt run 22's views. Release 1.0's views were those of
+run 15, on which the whole sign-off run gave SIGNOFF PASS. What reaches the
+chip integration: the clock tree exceeds the specification's skew and
+insertion targets (``core_clk`` 73.4 ps and 434.6 ps), while every port
+register group lies within the 42.1 ps window; ``scan_en`` and
+``scan_mode`` have no port buffer, because both modes' constraints hold
+them constant.
 
 The SRAMs have only typical Liberty views, and the same view stands in at SS
 and FF. The block's constraints derate their clock-to-output arcs and their
@@ -628,7 +628,7 @@ factor is against the view's own figures, so the constraints stand at 1.10 on
 the checks and on the late delays, and at 0.90 on the early delays. The
 figures rest on the typical-only views, so they are estimates.
 
-.. list-table:: SRAM paths of run 21: worst slack and the SRAM derate at which the path first fails
+.. list-table:: SRAM paths of run 22: worst slack and the SRAM derate at which the path first fails
    :header-rows: 1
 
    * - SRAM
@@ -637,47 +637,47 @@ figures rest on the typical-only views, so they are estimates.
      - hold at FF, launched
      - hold at FF, captured, hold check raised
    * - ``u_desc_bank0``
-     - 490.0 ps, none to 3.0
-     - 214.0 ps, none to 3.0
-     - 124.8 ps, 0.32
-     - 9.2 ps, 1.29
+     - 453.3 ps, none to 3.0
+     - 210.8 ps, none to 3.0
+     - 145.8 ps, none to 0.3
+     - 8.3 ps, 1.27
    * - ``u_desc_bank1``
-     - 469.9 ps, none to 3.0
-     - 267.1 ps, none to 3.0
-     - 122.2 ps, 0.33
-     - 21.0 ps, 1.53
+     - 445.8 ps, none to 3.0
+     - 229.3 ps, none to 3.0
+     - 127.7 ps, 0.31
+     - 23.4 ps, 1.57
    * - ``u_coord_bank0``
-     - 508.5 ps, none to 3.0
-     - 239.3 ps, none to 3.0
-     - 154.2 ps, none to 0.3
-     - 15.2 ps, 1.41
+     - 478.6 ps, none to 3.0
+     - 285.8 ps, none to 3.0
+     - 161.8 ps, none to 0.3
+     - 8.4 ps, 1.27
    * - ``u_coord_bank1``
-     - 534.4 ps, none to 3.0
-     - 227.9 ps, none to 3.0
-     - 136.9 ps, none to 0.3
-     - 13.7 ps, 1.38
+     - 505.0 ps, none to 3.0
+     - 258.1 ps, none to 3.0
+     - 171.5 ps, none to 0.3
+     - 4.4 ps, 1.19
    * - ``u_match_ram``
-     - 508.0 ps, none to 3.0
-     - 48.6 ps, 2.08
-     - 150.9 ps, none to 0.3
-     - 5.6 ps, 1.22
+     - 458.3 ps, none to 3.0
+     - 47.2 ps, 2.05
+     - 162.0 ps, none to 0.3
+     - 8.7 ps, 1.28
    * - ``u_hyp_ram``
-     - 386.3 ps, 2.88
-     - 176.7 ps, none to 3.0
-     - 141.5 ps, none to 0.3
-     - 4.9 ps, 1.20
+     - 403.0 ps, 2.95
+     - 135.3 ps, none to 3.0
+     - 145.8 ps, none to 0.3
+     - 3.3 ps, 1.17
 
 Every setup path passes with the SRAM delays and setup times well beyond 1.4
 times the view's, the ratio of the kit's standard cells from TT to SS
 (``BUFx4_ASAP7_75t_R`` at its smallest load, 23.8 and 33.5 ps). Hold is the
 narrow side. With the constraints' 10% on the hold check the captured paths
-keep 4.9 to 21.0 ps, and they fail once the hold time at FF exceeds the
-view's 50 ps by 20% at ``u_hyp_ram``, 22% at ``u_match_ram``, 29% and 53%
-at the descriptor banks and about 40% at the coordinate banks. A supplier's
-FF view with more than 60 ps of input hold therefore needs hold repair of
-the block against that view. The launched hold paths of the descriptor
-banks fail only when their clock-to-output delay falls to a third of the
-view's.
+keep 3.3 to 23.4 ps, and they fail once the hold time at FF exceeds the
+view's 50 ps by 17% at ``u_hyp_ram``, 19% at ``u_coord_bank1``, 27% and
+28% at ``u_desc_bank0``, ``u_coord_bank0`` and ``u_match_ram``, and 57% at
+``u_desc_bank1``. A supplier's FF view with more than 58 ps of input hold
+therefore needs hold repair of the block against that view. The launched
+hold path of ``u_desc_bank1`` fails only when its clock-to-output delay
+falls to a third of the view's.
 
 The view check covers every arc of the models at both corners and the pins
 of the LEF, not its obstructions. It does not cover the assertion of the

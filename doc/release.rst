@@ -112,12 +112,13 @@ Release 1.1
 
 Release 1.1 is in preparation and has no commit yet. Since run 20 the RTL
 has one ``core_clk`` synchronizer of ``core_rst_n`` in place of two, the
-constraints derate the SRAMs' setup and hold checks, and the views include
-a minimum timing model for each corner. The committed views are those of
-run 21, a whole ``make signoff`` of commit a315675 whose views and sign-off
-ran at commit d26c5f8 on the same database
-(``runs/reset-sync-min-models.rst``). Its sign-off fails port skew, the
-``rtl`` check and ``rebuilt``. The release is declared once one
-uninterrupted ``make signoff`` of one commit, on 12 threads in a clean
-checkout, gives SIGNOFF PASS with its ``rebuilt`` check comparing its views
-with the committed ones.
+constraints derate the SRAMs' setup and hold checks, the views include a
+minimum timing model for each corner, synthesis keeps every register's
+RTL name, and the ECO keeps a port gate's move only where it brings the
+gate's registers nearer the mean. The committed views are those of run 22,
+a whole ``make signoff`` of commit e30b15d from a clean checkout on 12
+threads (``runs/register-names-port-gates.rst``). Its sign-off fails
+``rebuilt`` alone, since the committed views were then run 21's. The
+release is declared once one uninterrupted ``make signoff`` of one commit,
+on 12 threads in a clean checkout, gives SIGNOFF PASS with its ``rebuilt``
+check comparing its views with the committed ones.

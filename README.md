@@ -10,12 +10,11 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 21's final database, the current design (die 285.17 x 145.26 um):
+Run 22's final database, the current design (die 285.17 x 145.26 um):
 lane array green, generator yellow, scorer cyan, refit magenta, match
 writer red, registers dark green, other logic grey, with the signal wiring
-on M4 to M7 drawn over them. The ECO's route of this database left 276
-markers (`runs/reset-sync-min-models.rst`). The picture is made by `make
-picture`.
+on M4 to M7 drawn over them (`runs/register-names-port-gates.rst`). The
+picture is made by `make picture`.
 
 **Status: not signed off.** The specification calls the block signed off
 when one whole `make signoff` gives SIGNOFF PASS and every project script
@@ -28,35 +27,31 @@ frozen design: the power grid runs over the SRAMs, the IR analysis is fed
 at the regular bump grid alone, every output's buffer is fixed beside its
 pin, setup is repaired once after detailed placement, the view check
 compares every port's arcs, and the ECO drops the clock tree's spacing
-rules before it routes, runs in two passes and taps late port gates one
-level up the tree (floorplan document, Layers and power grid, Port buffers
+rules before it routes, runs in two passes and taps a late port gate one
+level up the tree where that brings it nearer the mean (floorplan document, Layers and power grid, Port buffers
 and Setup budget; specification, Routing ECO). Three faults were then
 mended: one `core_clk` synchronizer of `core_rst_n` now drives both the
 core reset and the west and east handshake gates (two copies could release
 on different edges and lose a start beat), the SRAM derate reaches the
 SRAMs' setup and hold checks, and minimum timing models carry each output's
-earliest clock-to-output path, which the view check compares.
+earliest clock-to-output path, which the view check compares. Synthesis
+now keeps every register's RTL name, which the sign-off comparison with the
+RTL pairs registers by.
 
-Run 21, a whole `make signoff` of commit a315675 from a clean clone
-(`runs/reset-sync-min-models.rst`), is the only run of the current design.
-It passes every check of the sign-off command but three: `clocks` (port
-skew at SS, the west input registers of one port gate 49.5 ps before the
-mean against 42.1 ps, after the ECO tapped that gate's buffer one level up),
-`rtl` (237 registers not shown equal to the RTL, behind three RTL registers
-and 69 netlist registers that synthesis recoded and the check cannot pair,
-while `equiv`, `gatesim` and the bench pass), and `rebuilt` (the committed
-views were then run 20's). Setup is met by +12.5 ps at SS and hold by
-+3.1 ps at FF with the SRAM derate on the SRAMs' checks, routing, DRC
-(87 sampled windows) and LVS pass, and IR drop is 1.49% at most. The
-ECO's detailed route reported 276 markers that it could not remove, while
-sign-off's routing and DRC checks find none. The views were written again
-after a fix of the views script (commit d26c5f8) on the same database, and
-the sign-off command ran then. Of the project's own scripts, xcheck, scan
-shift, utilization, SLVT share, the power ratios and the view check pass,
-and the clock report fails. Run 21's views are committed in `views/`.
-Release 1.1 is not declared, since run 21 does not sign off and its views
-have not been rebuilt by a second run. Rows below name the run that gave
-each figure.
+Run 22, a whole `make signoff` of commit e30b15d from a clean clone
+(`runs/register-names-port-gates.rst`), is the only run of the current
+design. Its synthesis keeps every register's RTL name, and its ECO times
+a port gate's move before it keeps it. It passes every check of the
+sign-off command but `rebuilt`, since the committed views were then run
+21's: setup is met by +15.2 ps at SS and hold by +3.3 ps at FF with the
+SRAM derate on the SRAMs' checks, port skew is 35.3 ps at most against
+42.1 ps, the `rtl` and `equiv` checks pass, routing (the ECO's route
+included), DRC (87 sampled windows) and LVS pass, and IR drop is 1.48% at
+most. Of the project's own scripts, xcheck, scan shift, utilization, SLVT
+share, the power ratios and the view check pass, and the clock report
+fails (core skew 73.4 ps against 42.1 ps). Run 22's views are committed in
+`views/`. Release 1.1 is not declared, since no second run has rebuilt
+those views. Rows below name the run that gave each figure.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
@@ -70,23 +65,23 @@ rank unit's phase register that the sign-off rtl check called for
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +12.5 ps at SS, SRAM paths estimates | run 21, `runs/reset-sync-min-models.rst` |
-| hold at SS and FF | met | sign-off: met with the SRAM derate on the SRAM checks; worst +3.1 ps at FF | run 21 |
+| clock | 842 ps at SS, 0.63 V, 100 C | sign-off: met in both modes at SS, TT and FF; functional setup +15.2 ps at SS, SRAM paths estimates | run 22, `runs/register-names-port-gates.rst` |
+| hold at SS and FF | met | sign-off: met with the SRAM derate on the SRAM checks; worst +3.3 ps at FF | run 22 |
 | transform latency | exactly 65,536 cycles | 65,536 | `signoff --only bench`, run `test=workload` |
 | frame accept | 256 cycles for 256 features | 256 | `signoff --only bench`, run `test=workload` |
-| size | about 50,000 cells | 88,301 synthesized cells at six lanes, 96,587 standard cells after routing | run 21, `make slvt-share` |
-| SLVT share | at most 32% of cells | 15.3% of standard cells | run 21, `make slvt-share` |
-| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 53.00% at the start, 59.47% at the end | run 21, `make utilization` |
-| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M5 to M9 over the SRAMs, M8 and M9 elsewhere | run 21, `flow/config.mk`, `flow/pdn.tcl` |
-| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; sign-off's port skew fails: 12 west input registers up to 49.5 ps before the mean at SS (at most 42.1 ps), every other port group within 27.0 ps | run 21, `make clock-report-final` |
-| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 110.0 ps, latest sink 465.2 ps; sign-off's clock slew passes at every corner | run 21, `make clock-report-final` |
-| routing | clean | router clean after nine iterations; the ECO's route stopped at 276 markers of its own; sign-off's routing, DRC (87 sampled windows, 0 violations) and LVS pass | run 21 |
-| static IR drop | 3% per rail | sign-off: 1.49% (10.4 mV) at most, fed at the regular bump grid alone | run 21, `doc/integration.rst` |
-| idle power | at most 15% of full load | 14.1% (2.901 of 20.600 mW) on the final netlist with extracted parasitics, standard cells at TT | run 21, `make power-ratios` |
-| half-load power | at most 70% of full load | 57.7% (11.880 of 20.600 mW), same conditions | run 21, `make power-ratios` |
-| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 21 |
-| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 21, `make scan-shift` |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 (run 21); the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
+| size | about 50,000 cells | 88,486 synthesized cells at six lanes, 95,643 standard cells after routing | run 22, `make slvt-share` |
+| SLVT share | at most 32% of cells | 15.4% of standard cells | run 22, `make slvt-share` |
+| outline | about 2:1, 53% starting utilization | 285.17 x 145.26 um die (1.96:1), 53.00% at the start, 59.17% at the end | run 22, `make utilization` |
+| layers | signals M1 to M7, power M8 and M9 | signal wiring on M2 to M7; power straps on M5 to M9 over the SRAMs, M8 and M9 elsewhere | run 22, `flow/config.mk`, `flow/pdn.tcl` |
+| port budgets | 337 ps west, 421 ps east, 4.5 ns APB | in the SDC; sign-off's port skew passes at every corner, at most 35.3 ps from the mean at SS (`core_clk`, at most 42.1 ps) | run 22, `make clock-report-final` |
+| clock tree | skew 42.1 ps, insertion delay 421 ps at SS | skew 73.4 ps, latest sink 434.6 ps; sign-off's clock slew passes at every corner | run 22, `make clock-report-final` |
+| routing | clean | router clean after eight iterations, the ECO's route after four; sign-off's routing, DRC (87 sampled windows, 0 violations) and LVS pass | run 22 |
+| static IR drop | 3% per rail | sign-off: 1.48% (10.4 mV) at most, fed at the regular bump grid alone | run 22, `doc/integration.rst` |
+| idle power | at most 15% of full load | 14.3% (2.926 of 20.536 mW) on the final netlist with extracted parasitics, standard cells at TT | run 22, `make power-ratios` |
+| half-load power | at most 70% of full load | 57.9% (11.890 of 20.536 mW), same conditions | run 22, `make power-ratios` |
+| data slew | 320 ps | sign-off: none over at SS, TT or FF | run 22 |
+| scan | 16 chains, shift at 100 MHz | 16 chains pass a shift simulation of the final netlist | run 22, `make scan-shift` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 (run 22); the four left are argued equivalent at the ports in the verification document, and mutant 99 is caught by the generator unit bench | `signoff --only bench,mutants`, `doc/verification.rst` |
 | coverage | 90% of RTL lines and branches | 100% and 100%, with eight written exclusions | `signoff --only coverage` |
 
 Open items stand in `signoff/pending`. The release record, its views and
@@ -122,7 +117,7 @@ placement shows.
 cts route finish`, on 12 threads; run 18's router took 1 h 40 min), then runs
 the whole sign-off command and the project's own scripts side by side. The
 finish stage first runs the ECO (`make eco`, `flow/eco.tcl`) in two passes:
-late port gates tapped higher in the tree, Vt swaps that keep every wire,
+late port gates tapped higher in the tree where a timed trial shows the move helps, Vt swaps that keep every wire,
 and only if misses are left, buffers and a detailed route of the changed
 nets (23 min in run 20). `ECO_WIRES=0 make finish` keeps the swaps and
 leaves what they cannot mend; `make -o eco finish` leaves the ECO out.
