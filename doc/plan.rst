@@ -522,7 +522,7 @@ gate whose registers are still more than 30 ps late then has that buffer
 tapped one level up the tree. The registers are timed again after the
 move, and the move is undone unless it brings them nearer the mean,
 because a buffer that skips a delay buffer of the tree step can overshoot
-(run 21's gate went from 30.0 ps late to 49.5 ps early).
+the window on the early side.
 
 The first repair step changes no wire. In this kit the SLVT, LVT and RVT versions of a
 cell have the same outline and pin shapes (all 450 pairs in the three
