@@ -219,8 +219,11 @@ it is asserted the APB side answers a new transfer in its first access cycle
 with ``PSLVERR``, and a transfer waiting for ``ack`` is answered the same way
 with ``req`` dropped. Because that synchronizer asserts asynchronously, even a
 reset pulse shorter than an ``apb_clk`` period is seen. Because it releases two
-``apb_clk`` edges after the pin, which is after the core side has armed itself,
-the first request after the reset always finds the core ready.
+``apb_clk`` edges after the pin, which is after the core side has armed itself
+while the ``apb_clk`` period is at least two ``core_clk`` periods, the first
+request after the reset always finds the core ready. With a faster
+``apb_clk``, that request waits until the core has left its reset and armed
+itself.
 
 The APB reset clears only ``req`` and the response flags. The core side sees
 ``req`` fall and drops ``ack``, and the APB side starts no new request until it
