@@ -10,6 +10,9 @@ instead, with its own extraction, at SS. Area is standard-cell area from
 the synthesis report. Hold, overflow and DRC count are not reported before
 routing.
 
+The accuracy surveys of the generator and the refit models need no layout
+and are recorded in ``accuracy-survey.rst``.
+
 .. list-table::
    :header-rows: 1
 

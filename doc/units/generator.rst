@@ -239,15 +239,19 @@ Accuracy
 The scenes are four exact samples spanning 60% to 90% of a 3840 x 2160
 frame in x and in y, under rotations up to 10 degrees, shifts up to 500
 pixels and a yaw up to 1 degree at a focal length of 3,000 pixels. The LFSR
-draws the four samples in any order, and the order changes the rounding. Over
-10,000 random scenes, each in all 24 orders, the hypothesis maps the frame
-corners within 0.64 pixel of the exact four-point map, and within 0.57 pixel
-in the eight orders that walk the quad along its edges
-(``scripts/accuracy_survey.py generator``, seed 1). The model tests check
-0.5 pixel on 120 of these scenes, two rectangles under 60 motions, drawn
-along the edges. Most of the error comes from the adjugate, whose entries
-differ by up to four times in magnitude because the quad spans more raw units
-than :math:`2^{14}`.
+draws the four samples in any order, and the order changes the rounding.
+
+The error of the hypothesis at the frame corners against the exact
+four-point map has no proven bound, and the figures given here are the
+largest errors seen. In 18 draws of 10,000 random scenes each, every scene in
+all 24 orders (``scripts/accuracy_survey.py generator --scenes 10000`` with
+seeds 1 to 18), the largest error is 0.74 pixel, and 0.57 pixel in the eight
+orders that walk the quad along its edges. The largest error of a single draw
+ranges from 0.55 to 0.74 pixel over the seeds, so a further draw can exceed
+both figures. The model tests check 0.5 pixel on 120 of these scenes, two
+rectangles under 60 motions, drawn along the edges. Most of the error comes
+from the adjugate, whose entries differ by up to four times in magnitude
+because the quad spans more raw units than :math:`2^{14}`.
 
 Size
 ----

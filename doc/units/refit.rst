@@ -352,55 +352,74 @@ raw units. The maps are compared at the four frame corners.
      - 0.3 pixel
 
 Against the exact rational solution of the same sums, the error depends on
-the number of inliers and on how far they spread. The survey below draws the
+the number of inliers and on how far they spread. The survey draws the
 inliers in a box that spans the stated share of the frame in x and in y, at a
-random place in the frame, 60 times for each scene of the model tests, with
-no noise and with 2 raw units (``scripts/accuracy_survey.py refit``, seed 1).
+random place in the frame, with no noise and with 2 raw units. In each of 20
+draws (``scripts/accuracy_survey.py refit --trials 1000`` with seeds 1 to 20)
+every scene of the model tests is fitted 1,000 times for each box and inlier
+count. Each entry below thus rests on 120,000 drawn fits, of which those
+reported as singular are left out.
 
-.. list-table:: Largest corner error against the exact solution (pixel)
+With 4 to 6 inliers the error has a heavy tail and no useful bound exists.
+The largest error of one draw differs from that of the next by orders of
+magnitude. In the 20% x 100% box, for example, the largest errors seen are
+about 2 x 10^8 pixels with 4 inliers, 5,850 pixels with 5 and 19.5 pixels
+with 6, and in the whole frame 58,700 pixels with 4 inliers and 21 pixels
+with 5. Eight inliers keep a tail in every box but the whole frame. A bound
+is given below only where every draw stayed well within it.
+
+.. list-table:: Corner error against the exact solution (pixel)
    :header-rows: 1
 
    * - span x, y
-     - 4 inliers
-     - 5
-     - 6
-     - 8
-     - 16 to 256
+     - inliers
+     - largest seen
+     - bound
    * - 100%, 100%
-     - 3.4
-     - 0.04
-     - 0.06
-     - 0.002
-     - 0.002
+     - 8, 16, 64 and 256
+     - 0.003
+     - 0.005
    * - 50%, 50%
-     - 18.5
-     - 0.17
-     - 0.017
-     - 0.006
-     - 0.002
+     - 8
+     - 0.077
+     - none
+   * - 50%, 50%
+     - 16, 64 and 256
+     - 0.003
+     - 0.005
    * - 100%, 20%
-     - 229
-     - 0.54
-     - 0.06
-     - 0.019
-     - 0.002
+     - 8
+     - 0.26
+     - none
+   * - 100%, 20%
+     - 16, 64 and 256
+     - 0.003
+     - 0.005
    * - 20%, 100%
-     - 123
-     - 1.5
-     - 0.13
-     - 0.023
-     - 0.002
+     - 8
+     - 0.50
+     - none
+   * - 20%, 100%
+     - 16
+     - 0.013
+     - none
+   * - 20%, 100%
+     - 64 and 256
+     - 0.003
+     - 0.005
 
-From 16 inliers on, the fixed-point solution agrees with the exact
-least-squares solution to about one mantissa LSB. With few inliers the error
-comes from the 37-bit equilibrated matrix, which leaves few significant bits
-when the points spread thinly in one direction. Four inliers fix the map
-exactly, and four points near a line give a system that is nearly singular
-but whose pivots stay above the threshold, so the error at the corners can
-reach hundreds of pixels. The remaining error against the true map comes from
-the rounding of the destinations and from the noise. A set of collinear points
-gives a pivot of a few LSB against a threshold of several thousand and is
-reported as singular.
+Over the inlier counts surveyed, the fixed-point solution agrees with the
+exact least-squares solution within 0.005 pixel at the corners from 16 inliers
+in the 100% x 100%, 50% x 50% and 100% x 20% boxes, from 8 over the whole
+frame and from 64 in the 20% x 100% box. With few inliers the error comes from
+the 37-bit equilibrated matrix, which leaves few significant bits when the
+points spread thinly in one direction. Four inliers fix the map exactly, and
+four points near a line give a system that is nearly singular but whose pivots
+stay above the threshold, so the error at the corners can reach millions of
+pixels. The remaining error against the true map comes from the rounding of
+the destinations and from the noise. A set of collinear points gives a pivot
+of a few LSB against a threshold of several thousand and is reported as
+singular.
 
 Size and timing
 ---------------
