@@ -8,10 +8,10 @@ transform across a channel on the east side, APB reaches it from the north,
 and clocks, resets and scan enter from the south. The pins, budgets and
 floorplan are derived in the design specification, section "Floorplan and
 budgets". These notes give what the chip integration must provide and may
-assume. Figures that come from a run name it. Run 20 is the latest, and
-its views are the ones committed for release 1.1. It ran the ECO, the
-finish stage and the views on run 18's routed database, and the clean run
-of the release commit is to repeat it. Figures of earlier runs say so.
+assume. Figures that come from a run name it. Release 1.1's views were made
+by run 22, and run 23, the release database, rebuilt them equal and
+repeated every figure of run 22 that these notes give. Figures of earlier
+runs say so.
 
 Pins and budgets
 ================
@@ -592,11 +592,10 @@ frame number, which the warp engine can use to weight or discard an estimate.
 Limits of what was checked
 ==========================
 
-The views are those of run 22, the only run of the current design. Its
-sign-off fails ``rebuilt`` alone, because the committed views were then
-run 21's, record "Register names and timed port-gate moves (run 22)". No
-second run has rebuilt run 22's views. Release 1.0's views were those of
-run 15, on which the whole sign-off run gave SIGNOFF PASS. What reaches the
+The views are those of run 22, and run 23, a whole ``make signoff`` of the
+same RTL, constraints and flow from a clean checkout, rebuilt them equal.
+On run 23's database the whole sign-off run gives SIGNOFF PASS (record
+"Release 1.1 sign-off (run 23)"). What reaches the
 chip integration: the clock tree exceeds the specification's skew and
 insertion targets (``core_clk`` 73.4 ps and 434.6 ps), while every port
 register group lies within the 42.1 ps window; ``scan_en`` and

@@ -5,7 +5,7 @@ Runs
 One row a flow run, newest last. Timing is at the slow corner with 5%
 derates and 25 ps of setup uncertainty, as the flow reports it: with ideal
 clocks after placement, and with the built tree and global-route parasitics
-at global route. The final databases of runs 8, 10, 14, 15, 19, 20, 21 and 22 are timed by the sign-off command
+at global route. The final databases of runs 8, 10, 14, 15, 19, 20, 21, 22 and 23 are timed by the sign-off command
 instead, with its own extraction, at SS. Area is standard-cell area from
 the synthesis report. Hold, overflow and DRC count are not reported before
 routing.
@@ -293,3 +293,15 @@ and are recorded in ``accuracy-survey.rst``.
      - 0 (global route)
      - 0 after the eighth iteration, 29,443 after the first; ECO route 0 after the fourth iteration, 287 after the first; sign-off routing, DRC and LVS pass
      - ``register-names-port-gates.rst``
+   * - 23
+     - f0877ac, from an empty folder; sign-off again at f687d81
+     - 6
+     - GDS, whole sign-off run with record (SIGNOFF FAIL on the pending row for rebuilt alone; SIGNOFF PASS at f687d81)
+     - 88,486
+     - 12,433
+     - +15.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +3.3 ps at FF (sign-off, SRAM checks derated)
+     - 0 (global route)
+     - 0 after the eighth iteration, 29,443 after the first; ECO route 0; sign-off routing, DRC and LVS pass
+     - ``release-1.1.rst``

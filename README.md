@@ -10,48 +10,51 @@ clocked at 1,188 MHz (842 ps), with a 100 MHz APB4 register port.
 
 ![routed layout](doc/images/layout.png)
 
-Run 22's final database, the current design (die 285.17 x 145.26 um):
+Run 23's final database, release 1.1 (die 285.17 x 145.26 um):
 lane array green, generator yellow, scorer cyan, refit magenta, match
 writer red, registers dark green, other logic grey, with the signal wiring
-on M4 to M7 drawn over them (`runs/register-names-port-gates.rst`). The
-picture is made by `make picture`.
+on M4 to M7 drawn over them (`runs/release-1.1.rst`). The picture is made
+by `make picture`, and run 22's database draws it the same.
 
 **Status: not signed off.** The specification calls the block signed off
 when one whole `make signoff` gives SIGNOFF PASS and every project script
-passes. On release 1.0 (commit a8d187d, `doc/release.rst`), whose database
-is that of run 15 (`runs/release-1.0.rst`), the sign-off command's verdict
-is SIGNOFF PASS, and the clock report and the view check fail.
+passes. On release 1.1 (`doc/release.rst`), whose database is that of run
+23 (`runs/release-1.1.rst`), the sign-off command's verdict is SIGNOFF
+PASS, and of the project's scripts the clock report fails (core skew
+73.4 ps against 42.1 ps, latest sink 434.6 ps against 421 ps). The clock
+targets stand in `signoff/pending`.
 
-Release 1.1 changes the floorplan, grid, placement, ECO and views of the
-frozen design: the power grid runs over the SRAMs, the IR analysis is fed
-at the regular bump grid alone, every output's buffer is fixed beside its
+Release 1.1 changes the floorplan, grid, placement, ECO and views of
+release 1.0: the power grid runs over the SRAMs, the IR analysis is fed at
+the regular bump grid alone, every output's buffer is fixed beside its
 pin, setup is repaired once after detailed placement, the view check
 compares every port's arcs, and the ECO drops the clock tree's spacing
 rules before it routes, runs in two passes and taps a late port gate one
-level up the tree where that brings it nearer the mean (floorplan document, Layers and power grid, Port buffers
-and Setup budget; specification, Routing ECO). Three faults were then
-mended: one `core_clk` synchronizer of `core_rst_n` now drives both the
-core reset and the west and east handshake gates (two copies could release
-on different edges and lose a start beat), the SRAM derate reaches the
-SRAMs' setup and hold checks, and minimum timing models carry each output's
-earliest clock-to-output path, which the view check compares. Synthesis
-now keeps every register's RTL name, which the sign-off comparison with the
-RTL pairs registers by.
+level up the tree where a timed trial shows that this brings it nearer the
+mean (floorplan document, Layers and power grid, Port buffers and Setup
+budget; specification, Routing ECO). One `core_clk` synchronizer of
+`core_rst_n` drives both the core reset and the west and east handshake
+gates, the SRAM derate reaches the SRAMs' setup and hold checks, minimum
+timing models carry each output's earliest clock-to-output path, which the
+view check compares, and synthesis keeps every register's RTL name, which
+the sign-off comparison with the RTL pairs registers by.
 
 Run 22, a whole `make signoff` of commit e30b15d from a clean clone
-(`runs/register-names-port-gates.rst`), is the only run of the current
-design. Its synthesis keeps every register's RTL name, and its ECO times
-a port gate's move before it keeps it. It passes every check of the
-sign-off command but `rebuilt`, since the committed views were then run
-21's: setup is met by +15.2 ps at SS and hold by +3.3 ps at FF with the
-SRAM derate on the SRAMs' checks, port skew is 35.3 ps at most against
-42.1 ps, the `rtl` and `equiv` checks pass, routing (the ECO's route
-included), DRC (87 sampled windows) and LVS pass, and IR drop is 1.48% at
-most. Of the project's own scripts, xcheck, scan shift, utilization, SLVT
-share, the power ratios and the view check pass, and the clock report
-fails (core skew 73.4 ps against 42.1 ps). Run 22's views are committed in
-`views/`. Release 1.1 is not declared, since no second run has rebuilt
-those views. Rows below name the run that gave each figure.
+(`runs/register-names-port-gates.rst`), made the committed views. Run 23,
+a whole `make signoff` of commit f0877ac from a clean clone, which has the
+same RTL, constraints and flow, rebuilt the same netlist and views and
+gave the same figures, and its sign-off failed only on the pending list's
+row for `rebuilt`, which no longer had anything under it. With the row
+removed (commit f687d81), the sign-off command and the project's scripts
+ran again on run 23's database, and the verdict is SIGNOFF PASS: setup is
+met by +15.2 ps at SS and hold by +3.3 ps at FF with the SRAM derate on
+the SRAMs' checks, port skew is 35.3 ps at most against 42.1 ps, the `rtl`
+and `equiv` checks pass, routing (the ECO's route included), DRC (87
+sampled windows) and LVS pass, and IR drop is 1.48% at most. Of the
+project's own scripts, xcheck, scan shift, utilization, SLVT share, the
+power ratios and the view check pass, and the clock report fails. The
+figures below were made by run 22, and run 23 repeated each of them. Rows
+below name the run.
 
 **RTL freeze** is declared at commit 5c0e3e6 with LANES = 6. The 53%
 starting utilization gives a die of 285.17 x 145.26 um, 41,424 um2 (core
