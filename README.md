@@ -117,12 +117,12 @@ keep-outs and the power grid's reach to every cell, which only a legalized
 placement shows.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make place
-cts route finish`, on 12 threads; run 18's router took 1 h 40 min), then runs
+cts route finish`, on 12 threads; run 23's router took 1 h 36 min), then runs
 the whole sign-off command and the project's own scripts side by side. The
 finish stage first runs the ECO (`make eco`, `flow/eco.tcl`) in two passes:
 late port gates tapped higher in the tree where a timed trial shows the move helps, Vt swaps that keep every wire,
 and only if misses are left, buffers and a detailed route of the changed
-nets (23 min in run 20). `ECO_WIRES=0 make finish` keeps the swaps and
+nets (20 min in run 23). `ECO_WIRES=0 make finish` keeps the swaps and
 leaves what they cannot mend; `make -o eco finish` leaves the ECO out.
 Each of the project's scripts has a bad-input case (`make NAME-case`) that
 must fail:
