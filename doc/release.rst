@@ -119,10 +119,10 @@ f687d81, on which its sign-off passed. Its database is that of run 23
 a clean checkout on 12 threads. The sign-off command and the project's
 scripts then ran again on that database at commit f687d81, which removes
 the pending list's row for ``rebuilt`` and changes no input of the flow.
-The commits after f687d81 change only records and documents. The committed views are those of run
-22, a whole ``make signoff`` of commit e30b15d with the same RTL,
-constraints and flow, and the views name that commit. Run 23 rebuilt them
-equal, and its final netlist equals run 22's.
+The commits after f687d81 change only records and documents. The
+committed views are those of run 22, a whole ``make signoff`` of commit
+e30b15d with the same RTL, constraints and flow, and the views name that
+commit. Run 23 rebuilt them equal, and its final netlist equals run 22's.
 
 Since release 1.0 the RTL has one ``core_clk`` synchronizer of
 ``core_rst_n`` in place of two, the constraints derate the SRAMs' setup
