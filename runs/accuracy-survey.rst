@@ -148,9 +148,87 @@ gives no bound for these and gives 0.005 pixel, against 0.003 seen in every
 draw, for the other entries. Inlier counts between those of the table were
 not surveyed.
 
+Inliers in part of the frame
+============================
+
+The boxes of the survey above are placed at random and the inliers spread over
+the whole of each box. Smaller boxes were then drawn to see whether the bounds
+hold for any set of that many inliers inside a box of the stated span. Each
+command below ran for N = 1 to 4, and each entry gives the range over the four
+seeds of the largest error of one draw.
+
+- At the corner of the frame at raw (0, 0): ``python3
+  scripts/accuracy_survey.py refit --seed N --trials 300 --place corner
+  --span 0.1 0.1 --span 0.2 0.2 --counts 16 64 256`` with ``--scene`` for
+  each scene but ``rotation_shift``.
+- At the centre: the same with ``--place centre`` and every scene.
+- In strips at random places: ``python3 scripts/accuracy_survey.py refit
+  --seed N --trials 300 --span 1.0 0.05 --span 0.05 1.0 --counts 8 16 64
+  256``.
+
+.. list-table:: Largest corner error of one draw in smaller boxes (pixel)
+   :header-rows: 1
+
+   * - span x, y
+     - place
+     - 8 inliers
+     - 16
+     - 64
+     - 256
+   * - 10%, 10%
+     - corner
+     - not run
+     - 1.26 to 3.19
+     - 0.36 to 0.51
+     - 0.26 to 0.36
+   * - 20%, 20%
+     - corner
+     - not run
+     - 0.057 to 0.092
+     - 0.019 to 0.021
+     - 0.012 to 0.014
+   * - 10%, 10%
+     - centre
+     - not run
+     - 0.002
+     - 0.002
+     - 0.002
+   * - 20%, 20%
+     - centre
+     - not run
+     - 0.002
+     - 0.002
+     - 0.002
+   * - 100%, 5%
+     - random
+     - 0.30 to 0.69
+     - 0.016 to 0.21
+     - 0.012 to 0.051
+     - 0.012 to 0.099
+   * - 5%, 100%
+     - random
+     - 0.52 to 1.10
+     - 0.15 to 0.21
+     - 0.021 to 0.028
+     - 0.019 to 0.024
+
+The 2 degree rotation alone, with ``--trials 30 --scene rotation`` and the
+same seeds, gives 0.21 to 0.49 pixel for 64 inliers in the 10% x 10% box at
+the corner and at most 0.002 pixel at the centre.
+
+Every one of these boxes lies inside a box of the survey above. At the corner
+and in the strips the error exceeds the bound of 0.005 pixel many times over,
+and more so as the box shrinks, while boxes of the same sizes at the centre
+stay within it. The specification therefore gives its figures and bounds for inliers
+spread over the whole of a box of the stated span, and names the corner box
+as an example of inliers that exceed them.
+
 Not run
 =======
 
 The surveys run the Python models alone. No random scene of them was run on
-the RTL, and no survey covers spans, motions or noise outside those of the
-Accuracy sections.
+the RTL, and no survey covers motions or noise outside those of the Accuracy
+sections. Boxes were placed at one corner and at the centre only. The
+``rotation_shift`` scene was left out at the corner because its shift of 500
+and -300 pixels maps the whole 10% x 10% box there outside the coordinate
+range, where the survey keeps drawing points without end.

@@ -69,21 +69,25 @@ def generator_survey(scenes, seed):
               f"order {order})")
 
 
-def refit_survey(trials, seed):
+def refit_survey(trials, seed, spans, counts, scenes, place):
     rng = random.Random(seed)
-    spans = ((1.0, 1.0), (0.5, 0.5), (1.0, 0.2), (0.2, 1.0))
-    counts = (4, 5, 6, 8, 16, 64, 256)
-    print(f"refit: {trials} draws of each scene of the model tests (focal length {FOCAL_RAW // 16} pixels), "
-          f"noise of 0 and 2 raw units, against the exact solution of the same sums")
+    print(f"refit: {trials} draws of each of {', '.join(scenes)} (focal length {FOCAL_RAW // 16} pixels), "
+          f"noise of 0 and 2 raw units, boxes placed {place}, against the exact solution of the same sums")
     print("refit: span x  span y  " + "  ".join(f"{count:>7}" for count in counts))
     for span_x, span_y in spans:
         row = []
         for count in counts:
             worst = 0.0
-            for name in sorted(SCENES):
+            for name in scenes:
                 for trial in range(trials):
-                    left = rng.uniform(0.0, 1.0 - span_x) * WIDTH
-                    bottom = rng.uniform(0.0, 1.0 - span_y) * HEIGHT
+                    if place == "random":
+                        left = rng.uniform(0.0, 1.0 - span_x) * WIDTH
+                        bottom = rng.uniform(0.0, 1.0 - span_y) * HEIGHT
+                    elif place == "corner":
+                        left = bottom = 0.0
+                    else:
+                        left = (1.0 - span_x) / 2 * WIDTH
+                        bottom = (1.0 - span_y) / 2 * HEIGHT
 
                     def source(r):
                         return (round(left + r.uniform(0.0, span_x) * WIDTH),
@@ -105,11 +109,18 @@ def main():
     parser.add_argument("--scenes", type=int, default=4000)
     parser.add_argument("--trials", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
+
+    # refit boxes, by default the four spans of the specification at random places
+    parser.add_argument("--span", type=float, nargs=2, action="append", metavar=("X", "Y"))
+    parser.add_argument("--place", choices=("random", "corner", "centre"), default="random")
+    parser.add_argument("--counts", type=int, nargs="+", default=[4, 5, 6, 8, 16, 64, 256])
+    parser.add_argument("--scene", choices=sorted(SCENES), action="append")
     args = parser.parse_args()
     if args.unit == "generator":
         generator_survey(args.scenes, args.seed)
     else:
-        refit_survey(args.trials, args.seed)
+        spans = args.span or [(1.0, 1.0), (0.5, 0.5), (1.0, 0.2), (0.2, 1.0)]
+        refit_survey(args.trials, args.seed, spans, args.counts, args.scene or sorted(SCENES), args.place)
 
 
 if __name__ == "__main__":

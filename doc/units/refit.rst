@@ -352,13 +352,23 @@ raw units. The maps are compared at the four frame corners.
      - 0.3 pixel
 
 Against the exact rational solution of the same sums, the error depends on
-the number of inliers and on how far they spread. The survey draws the
-inliers in a box that spans the stated share of the frame in x and in y, at a
-random place in the frame, with no noise and with 2 raw units. In each of 20
-draws (``scripts/accuracy_survey.py refit --trials 1000`` with seeds 1 to 20)
-every scene of the model tests is fitted 1,000 times for each box and inlier
-count. Each entry below thus rests on 120,000 drawn fits, of which those
-reported as singular are left out.
+the number of inliers, on how far they spread and on where they lie. The
+survey draws the inliers over the whole of a box that spans the stated share
+of the frame in x and in y, at a random place in the frame, with no noise and
+with 2 raw units. In each of 20 draws (``scripts/accuracy_survey.py refit
+--trials 1000`` with seeds 1 to 20) every scene of the model tests is fitted
+1,000 times for each box and inlier count. Each entry below thus rests on
+120,000 drawn fits, of which those reported as singular are left out.
+
+The figures and bounds below hold for inliers spread in this way over the
+whole of a box of the stated span. They do not hold for every set of that many
+inliers that lies inside such a box. Inliers gathered in a smaller part of the
+frame, above all away from its centre, can exceed them. For example, 64
+inliers within a tenth of the frame's width and height at one of its corners
+give up to 0.5 pixel, and 256 inliers in a strip across the frame a twentieth
+of its height give up to 0.1 pixel (run record "Accuracy surveys", section
+"Inliers in part of the frame"). A box of a tenth at the centre of the frame
+gives 0.002 pixel.
 
 With 4 to 6 inliers the error has a heavy tail and no useful bound exists.
 The largest error of one draw differs from that of the next by orders of
@@ -408,18 +418,19 @@ is given below only where every draw stayed well within it.
      - 0.003
      - 0.005
 
-Over the inlier counts surveyed, the fixed-point solution agrees with the
-exact least-squares solution within 0.005 pixel at the corners from 16 inliers
-in the 100% x 100%, 50% x 50% and 100% x 20% boxes, from 8 over the whole
-frame and from 64 in the 20% x 100% box. With few inliers the error comes from
-the 37-bit equilibrated matrix, which leaves few significant bits when the
-points spread thinly in one direction. Four inliers fix the map exactly, and
-four points near a line give a system that is nearly singular but whose pivots
-stay above the threshold, so the error at the corners can reach millions of
-pixels. The remaining error against the true map comes from the rounding of
-the destinations and from the noise. A set of collinear points gives a pivot
-of a few LSB against a threshold of several thousand and is reported as
-singular.
+Over the inlier counts surveyed, and with the inliers spread over the whole of
+the box, the fixed-point solution agrees with the exact least-squares solution
+within 0.005 pixel at the corners from 16 inliers in the 100% x 100%, 50% x
+50% and 100% x 20% boxes, from 8 over the whole frame and from 64 in the 20% x
+100% box. The error comes from the 37-bit equilibrated matrix, which leaves
+few significant bits when a few points spread thinly in one direction, or when
+the points lie in a small area far from the centre. Four inliers fix the map
+exactly, and four points near a line give a system that is nearly singular but
+whose pivots stay above the threshold, so the error at the corners can reach
+millions of pixels. The remaining error against the true map comes from the
+rounding of the destinations and from the noise. A set of collinear points
+gives a pivot of a few LSB against a threshold of several thousand and is
+reported as singular.
 
 Size and timing
 ---------------
